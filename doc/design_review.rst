@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. Each finding below
+is a failing case that was worked through the plan, with the fix that the
+specification now carries and the test or run that covers it. Findings R1
+to R11 come from the first round. S1 to S4 come from a second round on the
+same plan, and each of them held for the plan as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A gated bank's clock gate opened only on its write strobe, so a
+       sample reset never cleared it: ``TABLE_SET`` written to 3 still read 3
+       after 20 cycles of reset, and every gated bank started unknown.
+     - serious
+     - Each clock gate's enable is the bank's write strobe or the domain's
+       reset.
+     - bench run ``resets`` (reset values read back after a sample reset in
+       mid-traffic); four-state simulation; gate-level simulation from random
+       starts
+   * - R2
+     - On the user pattern, word 0 was fetched only in ARMED, so a frame
+       sync during RUNNING, or one on the same edge as the arm write, gave
+       its first sample one cycle later than a PRBS source.
+     - serious
+     - Word 0 is held in its own register from ARMED until STOPPED, and the
+       SRAM is read from word 1 at edge 1. The arm write completes only
+       once ARMED is reached, so a frame sync is accepted only after it.
+     - bench runs ``sources`` and ``resync``: the same latency on every
+       source, for frames started from ARMED and back to back in RUNNING
+   * - R3
+     - Select, subtract and a 13 by 6 multiply in one stage took about
+       1,065 ps at LVT before derate, and closing it in SLVT would take a
+       quarter of the cells.
+     - serious
+     - ``Δ`` is registered once, the lane multiplies ``f`` by ``Δ`` and
+       selects the sign, and the multiply spans two edges.
+     - placed timing at SS with the Vt shares, in the first placed run
+   * - R4
+     - A host read of table 2 word 9 answered in the cycle after the request
+       returned the word read before, since the macro's data comes after the
+       next edge.
+     - serious
+     - A host SRAM read waits for the macro's read before it captures the
+       data and raises ``ack``.
+     - bench run ``sram``: every slice of all six SRAMs written and read
+       back, including a read after the macro was idle and a read right
+       after a write
+   * - R5
+     - With the fabric reset passed through a synchronizer, a write in the
+       first cycle after release was dropped and answered OKAY.
+     - serious
+     - ``ahb_hresetn`` is released synchronously by the chip and used as the
+       slave's synchronous reset.
+     - bench run ``resets``: fabric reset in mid-transfer, access in the
+       first cycle after release
+   * - R6
+     - A rectangular die with the notch blocked gave a LEF with obstructions
+       over the notch, which the DAC block would overlap, and read 41%
+       utilization.
+     - serious
+     - The die is a rectilinear L, the LEF and GDS carry it, and utilization
+       is measured over the L.
+     - first floorplan run and its picture; the floorplan check in CI
+   * - R7
+     - Five table SRAMs in a row below the notch face at least three
+       channels, and the first sum would gather 256-bit buses across macro
+       bodies.
+     - serious
+     - Two centre columns, three and two, face one vertical channel that
+       holds the address and output registers and the sum, with mirrored
+       neighbours.
+     - first placed run and its picture; macro orientations in the
+       floorplan check
+   * - R8
+     - The output register had no reset, so ``dac_data`` held old data
+       through reset, and the windows of the clear and of ERROR after the
+       release were not stated.
+     - minor
+     - The output and marker flops have a synchronous clear, and the
+       interface gives both windows in cycles.
+     - bench run ``resets``
+   * - R9
+     - Latency had no definition, and the planned stages with four spare
+       ones exceeded 13 cycles.
+     - minor
+     - Latency runs from the edge that samples ``frame_sync`` to the edge
+       that launches the first sample: 10 cycles, with at most two more.
+     - ``FIGURE latency_cycles`` of the bench, held to 13 at most
+   * - R10
+     - When ``scan_en`` fell, a write-enable flop holding a shifted-in 1
+       wrote a random SRAM word.
+     - minor
+     - The SRAM wrappers block writes while ``scan_en`` is high or the
+       sample reset is asserted, and the reset is held while ``scan_en``
+       falls.
+     - bench run ``scan``: tables read back unchanged after a shift burst
+       under reset
+   * - R11
+     - The sizing parameter was set from the synthesized count, which misses
+       the clock tree and hold buffers by about 20%.
+     - minor
+     - ``PDJ_HISTORY`` is set from the first placed count.
+     - first placed run's record, with both counts
+   * - S1
+     - A fabric reset in the middle of a table read let the late ``ack`` of
+       the abandoned read complete the next transfer, with the old data or
+       a lost write answered OKAY, and the held address could change under
+       the running access.
+     - serious
+     - The sample domain copies the held buses when it first sees ``req``.
+       After a fabric reset the first request waits four ``clk_fab`` edges
+       and for ``ack`` low.
+     - bench run ``resets``: fabric reset during a table read, then a write
+       and a read in the first cycle after release
+   * - S2
+     - With ``D`` of 2.5 samples, the delay of the edge between UI 9 and 10
+       was looked up with bits 11, 10 and 9, so the entry of one edge
+       changed with the jitter, over half the delay range.
+     - serious
+     - ``P`` is indexed by the victim UI of sample ``t - iJ`` and the UI
+       before it, with the victim history carried to the lanes.
+     - bench run ``pdj``: steps of the jitter offset across 64 and 128 with
+       an edge-specific table, against the model
+   * - S3
+     - A 1 ns sample reset between the commit of slice 7 and the return of
+       ``ack`` cleared the staging register, and the repeated access wrote
+       28 zero terms with OKAY.
+     - serious
+     - The sample reset enters ``clk_fab`` with asynchronous assertion, so a
+       pending transfer ends with ERROR, and after the release the sample
+       domain waits to see ``req`` low.
+     - bench run ``resets``: short sample reset during a staged write
+   * - S4
+     - Pattern lengths that are not a multiple of 16 bits were undefined, so
+       a 130-bit pattern could repeat 128 or 144 bits.
+     - serious
+     - The length is any number of bits from 1 to 16,384, and the source
+       joins the pattern's end to its start within a cycle.
+     - bench run ``sources``: lengths of 1, 7, 130 and several thousand bits

@@ -1,0 +1,321 @@
+seg_channel interface
+=====================
+
+This document gives what is seen at the ports and registers of
+``seg_channel``, fully enough to verify the block from. Function, pipeline
+and number formats are in :doc:`spec`.
+
+Ports
+-----
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+Budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Edge
+     - Function
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     -
+     - south
+     - sample clock, 1.0 GHz
+   * - ``smp_rst_n``
+     - in
+     - 1
+     - async
+     - max delay 1.0 ns
+     - south
+     - sample-domain reset, active low
+   * - ``frame_sync``
+     - in
+     - 1
+     - ``clk_smp``
+     - input 550 ps
+     - west
+     - starts or restarts a frame
+   * - ``dac_data``
+     - out
+     - 256
+     - ``clk_smp``
+     - output 350 ps
+     - notch
+     - 32 samples, sample ``s`` in bits ``8s+7:8s``
+   * - ``dac_marker``
+     - out
+     - 1
+     - ``clk_smp``
+     - output 500 ps
+     - notch corner
+     - high with the first sample of each frame
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     -
+     - west
+     - fabric clock, 250 MHz
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - ``clk_fab``
+     - input 1.6 ns
+     - west
+     - fabric reset, active low, released synchronously
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - ``clk_fab``
+     - input 1.6 ns
+     - west
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - ``clk_fab``
+     - output 1.8 ns
+     - west
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - 40% of the period
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - in, out
+     - 32
+     - both
+     - 40% of the period
+     - south
+     - scan chains; ``scan_out`` is tied low in the RTL
+
+Register map
+------------
+
+All registers are 32 bits wide, on ``clk_smp``, and reached by 32-bit
+transfers at word-aligned addresses. Fields not listed read 0 and ignore
+writes. Every write is idempotent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+     - Takes effect
+   * - 0x0000
+     - ``ID``
+     - RO
+     - [31:8] 0x534547, [7:4] version 1, [3:0] ``PDJ_HISTORY``
+     - 0x53454713
+     -
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - [0] ``ENABLE``: write 1 to arm from STOPPED, 0 to stop. Reads 1 while
+       ARMED or RUNNING
+     - 0
+     - at once
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - [1:0] ``STATE``: 0 STOPPED, 1 ARMED, 2 RUNNING
+     - 0
+     -
+   * - 0x000C
+     - ``SOURCE``
+     - RW
+     - [1:0] victim source: 0 PRBS7, 1 PRBS15, 2 PRBS31, 3 user pattern
+     - 0
+     - next frame start
+   * - 0x0010
+     - ``PATTERN_LAST``
+     - RW, write in STOPPED only
+     - [13:0] user pattern length minus one
+     - 0
+     - next arm
+   * - 0x0014
+     - ``VICTIM_SEED``
+     - RW
+     - [30:0] seed
+     - 0
+     - next frame start
+   * - 0x0018
+     - ``AGGRESSOR_SEED``
+     - RW
+     - [30:0] seed
+     - 0
+     - next frame start
+   * - 0x001C
+     - ``JITTER_SEED``
+     - RW
+     - [30:0] seed
+     - 0
+     - next frame start
+   * - 0x0020
+     - ``LEVELS``
+     - RW
+     - [11:0] ``LEVEL_HI``, [27:16] ``LEVEL_LO``, both signed
+     - 0
+     - one cycle boundary
+   * - 0x0024
+     - ``JITTER``
+     - RW
+     - [7:0] ``JIT_OFFSET`` (unsigned), [11:8] ``JIT_SHIFT``
+     - 0
+     - one cycle boundary
+   * - 0x0028
+     - ``TABLE_SET``
+     - RW
+     - [1:0] ``SET``
+     - 0
+     - one cycle boundary
+   * - 0x0040 + 4w, w = 0 to 7
+     - ``TAPS0`` to ``TAPS7``
+     - RW
+     - byte ``b`` holds the signed tap ``c[4w+b]``
+     - 0
+     - one cycle boundary
+   * - 0x0060 + 4w, w < 2^PDJ_HISTORY / 4
+     - ``PDJ0`` to ``PDJ1``
+     - RW
+     - byte ``b`` holds the signed entry ``P[4w+b]``
+     - 0
+     - one cycle boundary
+   * - 0x1000 + 0x800g + 32a + 4k
+     - table ``g`` (0 to 4), word ``a`` (0 to 63), slice ``k`` (0 to 7)
+     - RW, STOPPED only
+     - bits ``32k+31:32k`` of the word: terms of samples ``4k`` to ``4k+3``
+     - not reset
+     - slice 7 commits the word
+   * - 0x4000 + 8a + 4k
+     - pattern word ``a`` (0 to 255), slice ``k`` (0 to 1)
+     - RW, STOPPED only
+     - pattern bits ``64a+32k+31`` to ``64a+32k``
+     - not reset
+     - slice 1 commits the word
+
+Any other address answers ERROR, and so does a transfer whose ``ahb_hsize``
+is not 2 (32 bits), a write to ``ID`` or ``STATUS``, a write to
+``PATTERN_LAST`` outside STOPPED, and any access to an SRAM outside STOPPED.
+A refused write changes nothing.
+
+SRAM access
+-----------
+
+A write to slice ``k`` below the last slice of an SRAM word stores the data
+in slice ``k`` of the staging register, whatever the word address. The write
+to the last slice (7 for a table, 1 for the pattern) writes the whole word:
+the staged slices below it and the written data in the last slice, at the
+word address of that last write. Slices are written in any order before the
+last one. The staging register is reset by the sample reset, and is shared by
+all six SRAMs.
+
+A read of any slice reads the whole word from the SRAM and returns the slice.
+The read data is captured after the macro's read, so a read right after a
+write to the same word returns the new word.
+
+Bus transfers
+-------------
+
+The slave accepts a transfer when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high at a ``clk_fab`` edge, outside reset. IDLE and
+BUSY transfers get a zero-wait OKAY. During the data phase
+``ahb_hreadyout`` is low until the sample domain has answered. OKAY ends
+with one cycle of ``ahb_hreadyout`` high and ``ahb_hresp`` low, and ERROR
+with the two-cycle response of AHB-Lite (``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high). ``ahb_hrdata`` is valid in the last
+cycle of an OKAY read and is 0 otherwise.
+
+A transfer takes about five ``clk_fab`` cycles: one to register the data
+phase, two to three for ``req`` to cross and be served, and two for ``ack``
+to return. An SRAM read takes three ``clk_smp`` cycles more than a register
+access. The next transfer's request waits until the previous ``ack`` has
+been seen low.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Host SRAM access in STOPPED
+     - performed; the datapath does not use the SRAMs
+   * - Host SRAM access in ARMED or RUNNING
+     - ERROR, nothing written, the datapath's reads unchanged
+   * - Arm write (``CTRL.ENABLE`` = 1) in STOPPED
+     - word 0 of the pattern is read and registered, then the channel is
+       ARMED, then the transfer completes with OKAY
+   * - Arm write in ARMED or RUNNING
+     - OKAY, no change
+   * - Stop write in any state
+     - STOPPED at once, pipeline cleared, OKAY
+   * - Frame sync in STOPPED, or while arming
+     - ignored
+   * - Frame sync in ARMED
+     - frame starts, RUNNING
+   * - Frame sync in RUNNING, also back to back
+     - each one restarts the frame with the same latency
+   * - Frame sync in the cycle in which a stop takes effect
+     - ignored, STOPPED
+   * - Frame sync in the cycle in which ARMED is entered
+     - ignored, the bus transfer has not completed yet
+   * - ``TABLE_SET`` written while RUNNING
+     - every sample of one cycle uses the new set, and every later cycle
+   * - Level, tap, jitter or ``P`` register written while RUNNING
+     - takes effect whole at one cycle boundary
+   * - Seed or ``SOURCE`` written while ARMED or RUNNING
+     - used from the next frame start
+   * - Sample reset during a transfer
+     - the transfer ends with ERROR; any transfer until the second
+       ``clk_fab`` edge after ``smp_rst_n`` rises ends with ERROR; the access
+       is never repeated after the release
+   * - Sample reset during a staged SRAM write
+     - staged slices are cleared; a later commit writes zeros below the
+       committed slice
+   * - Fabric reset during a transfer
+     - the transfer is dropped without a response; an access that the sample
+       domain had started completes there; the first transfer after the
+       release waits until four ``clk_fab`` edges after the release and until
+       ``ack`` is seen low
+   * - ``scan_en`` high, or sample reset asserted
+     - no SRAM write
+
+Reset values and windows
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Window
+   * - ``smp_rst_n`` falls
+     - at the first ``clk_smp`` edge after it: ``dac_data`` = 0,
+       ``dac_marker`` = 0, STOPPED, registers at reset values
+   * - ``smp_rst_n`` rises
+     - the sample domain leaves reset at the second ``clk_smp`` edge after it
+   * - ERROR window of the slave
+     - from the first ``clk_fab`` edge after ``smp_rst_n`` falls to the
+       second ``clk_fab`` edge after it rises
+   * - ``ahb_hresetn`` sampled low
+     - from that ``clk_fab`` edge: ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0,
+       nothing accepted
+   * - ``ahb_hresetn`` sampled high again
+     - a transfer at that edge is accepted; its request waits four
+       ``clk_fab`` edges

@@ -1,0 +1,401 @@
+seg_channel specification
+=========================
+
+``seg_channel`` is one channel of the stressed-eye synthesizer in a 16 GT/s
+receiver-compliance pattern generator. Every cycle of the sample clock it
+delivers 32 signed 8-bit samples to the channel's DAC serializer, which is
+16 UI at two samples per UI, with no bubbles. The victim pattern is delayed
+per sample by a jitter delay, interpolated linearly, and summed with a
+crosstalk term that a distributed-arithmetic FIR computes from an
+independent aggressor. The chip holds four instances, aligned by a common
+frame sync. The block is hardened in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as
+one flat level of about 47,000 placed cells and six SRAM macros.
+
+The ports and registers, and what the host sees at them, are given in
+:doc:`interface`. This document gives the function, the pipeline, the
+clocking and the physical plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk_smp``
+     - ``clk_smp``
+     - 1.0 ns
+     - datapath, configuration registers, all six SRAMs
+   * - ``clk_fab``
+     - ``clk_fab``
+     - 4.0 ns, asynchronous to ``clk_smp``
+     - AHB-Lite slave
+   * - ``clk_scan``
+     - ``clk_smp`` and ``clk_fab``
+     - 10.0 ns
+     - scan shift, both clock pins driven from one tester channel
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+No clock is divided or generated inside the block.
+
+``smp_rst_n`` is asynchronous and active low. It enters a reset synchronizer
+in the sample domain (asynchronous assertion, release on the second
+``clk_smp`` edge after the port rises), whose output is the synchronous
+reset of every other sample-domain flop. The same port also enters a second
+reset synchronizer in the fabric domain, so that the slave knows that the
+sample domain is held. ``ahb_hresetn`` is the bus's HRESETn. The chip's reset
+controller releases it synchronously to ``clk_fab``, and it is used directly
+as the fabric domain's synchronous reset.
+
+Pipeline data registers carry no reset. The output register, the marker
+flop, the channel state, the handshake flops and the gated configuration
+banks have a synchronous reset. Each clock gate opens while its domain is in
+reset, so that the banks behind it take their reset values.
+
+Number formats
+--------------
+
+All numbers are two's complement. Samples are 12 bits inside the block and 8
+bits at the port. Products and divisions by powers of two truncate toward
+minus infinity (arithmetic shift right). A sample ``s`` (0 to 31) of a cycle
+lies in UI ``s / 2`` of that cycle, rounded down. Sample 0 is the earliest
+and leaves in ``dac_data[7:0]``. Sample ``s`` is in ``dac_data[8s+7:8s]``.
+
+Bits are counted from the frame start. The victim bit of UI ``m`` of a frame
+is ``v[m]``, and the aggressor bit is ``a[m]``. Cycle ``n`` of a frame
+(``n`` = 0 for the first) carries UI ``16n`` to ``16n+15`` and samples
+``32n`` to ``32n+31``. Every bit with a negative index, which is the history
+before a frame's first UI, is 0.
+
+Sources
+-------
+
+PRBS generators
+~~~~~~~~~~~~~~~
+
+Each PRBS of length ``N`` starts from the ``N`` low bits of its seed register:
+``b[m]`` is seed bit ``m`` for ``m < N``. After that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Polynomial
+     - Recurrence
+   * - PRBS7
+     - x^7 + x^6 + 1
+     - ``b[m] = b[m-6] xor b[m-7]``
+   * - PRBS15
+     - x^15 + x^14 + 1
+     - ``b[m] = b[m-14] xor b[m-15]``
+   * - PRBS31
+     - x^31 + x^28 + 1
+     - ``b[m] = b[m-28] xor b[m-31]``
+
+A seed whose ``N`` low bits are all zero would lock the generator at zero.
+Such a seed is taken as all ones. Seeds and the source select are read at
+each frame start, so a write to them takes effect at the next frame start.
+
+Victim source
+~~~~~~~~~~~~~
+
+``SOURCE`` selects PRBS7, PRBS15, PRBS31 or the user pattern. The PRBS
+sources give ``v[m] = b[m]`` from ``VICTIM_SEED``.
+
+The user pattern is ``L`` bits long, with ``L`` from 1 to 16,384 set by
+``PATTERN_LAST`` = ``L - 1``. Pattern bit ``j`` is bit ``j mod 64`` of word
+``j / 64`` of the pattern SRAM (``fakeram_256x64``). The victim repeats the
+pattern without a gap, ``v[m] = p[m mod L]``, so a 130-bit pattern sends
+bits 128 and 129 followed by bits 0 to 13 in its ninth cycle. Patterns
+shorter than 16 bits repeat several times within a cycle.
+
+The source keeps a bit buffer of up to 128 bits and takes 16 bits from it
+every cycle. It appends one chunk per cycle when fewer than 64 bits remain
+after that cycle's 16: a full 64-bit word, or the ``r = (L-1) mod 64 + 1``
+valid bits of the last word. Word 0 is held in its own 64-bit register from
+ARMED until STOPPED, so every frame starts from that register and the SRAM
+is read from word 1 at edge 1. Where the whole pattern fits in word 0
+(``L`` up to 64), the register holds the pattern repeated ``2^t`` times for
+the largest ``t`` that keeps ``2^t L`` within 64 bits, so that every chunk is
+at least 33 bits long and the buffer never runs dry. The copy is built while
+the channel arms, before the arm write completes on the bus.
+
+Aggressor source
+~~~~~~~~~~~~~~~~
+
+The aggressor is PRBS31 from ``AGGRESSOR_SEED``, ``a[m] = b[m]``. The
+window of cycle ``n`` is the 20 bits ``W[j] = a[16n + j - 4]`` for ``j`` = 0
+to 19: the 4 UI before the cycle in ``W[3:0]`` and its 16 UI in
+``W[19:4]``. In the first cycle of a frame ``W[3:0]`` is 0.
+
+Jitter
+------
+
+The jitter uses its own PRBS31, ``g[m]``, from ``JITTER_SEED``. Cycle ``n``
+of a frame sees the 32 bits ``g[n]`` to ``g[n+31]``, and tap ``k`` (0 to 31)
+takes bit ``g[n+31-k]``, so tap 0 sees the newest bit. With ``c[k]`` the
+signed 8-bit tap registers:
+
+.. code-block:: text
+
+   A = sum over k of (g[n+31-k] ? +c[k] : -c[k])      (-4096 to 4096)
+   J = JIT_OFFSET + floor(A / 2^JIT_SHIFT)
+
+``JIT_OFFSET`` is unsigned 8 bits and ``JIT_SHIFT`` 0 to 15. ``J`` is held
+as 14 bits signed, in samples with six fraction bits. One ``J`` serves all
+32 samples of a cycle.
+
+Lanes
+-----
+
+Each of the 32 lanes makes one output sample ``s`` per cycle. With ``t`` =
+``32n + s`` the sample's index in the frame, and ``level(x)`` =
+``LEVEL_HI`` when ``x`` = 1 and ``LEVEL_LO`` otherwise:
+
+1. Pattern-dependent delay. The history index ``h`` is built from the victim
+   UI that holds sample ``t - iJ``, where ``iJ = clamp(J, 0, 255) >> 6`` is
+   the whole-sample part of the jitter delay. With ``u = floor((t - iJ)/2)``,
+   bit ``k`` of ``h`` is ``v[u - k]`` for ``k`` = 0 to ``PDJ_HISTORY - 1``.
+   ``P[h]`` is a signed 8-bit register.
+2. Total delay. ``D = clamp(J + P[h], 0, 255)``, ``i = D >> 6``,
+   ``f = D & 63``.
+3. Interpolation. ``a = level(v[floor((t - i)/2)])`` and
+   ``b = level(v[floor((t - i - 1)/2)])``. Then
+   ``y = a + floor((b - a) * f / 64)``. Because ``b - a`` is 0, ``+Δ`` or
+   ``-Δ`` with ``Δ = LEVEL_HI - LEVEL_LO``, the lane multiplies ``f`` by the
+   registered ``Δ`` and selects the sign. ``y`` lies between ``a`` and ``b``
+   and fits in 12 bits.
+4. Crosstalk and output. ``X`` is the crosstalk term of sample ``s``
+   (below). The output is ``clamp(floor((y + X + 8) / 16), -128, 127)``,
+   which rounds half up and saturates to 8 bits.
+
+The history index follows the edge that the sample shows. Indexing ``P`` by
+the output sample's own UI would, once the delay reaches one UI, take the
+bit after the edge and lose the oldest bit of the history, so the table
+entry of one edge would change with the jitter.
+
+``PDJ_HISTORY`` sets the number of ``P`` entries (``2^PDJ_HISTORY``) and the
+depth of each lane's lookup mux. It is 3, and may lie between 2 and 4. It is
+a parameter of the RTL, never overridden at instantiation.
+
+Crosstalk
+---------
+
+The tables are five ``fakeram7_64x256`` SRAMs, one for each 4-bit group of
+the aggressor window. Table ``g`` (0 to 4) is read at the address
+``{SET, W[4g+3:4g]}``, so ``W[4g]`` is address bit 0 and ``SET`` (the
+``TABLE_SET`` register) the two top bits. Byte ``s`` of the 256-bit word,
+bits ``8s+7:8s``, is the signed term ``T_g`` of sample ``s``, and
+
+.. code-block:: text
+
+   X = T0 + T1 + T2 + T3 + T4        (-640 to 635)
+
+A change of ``TABLE_SET`` takes effect for all five tables and all 32
+samples of one cycle, and for every cycle after it. The host writes the
+tables only while the channel is STOPPED.
+
+Channel states
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered by
+     - Outputs
+     - Frame sync
+   * - STOPPED
+     - reset, or a write of 0 to ``CTRL.ENABLE``
+     - ``dac_data`` = 0, ``dac_marker`` = 0
+     - ignored
+   * - ARMED
+     - a write of 1 to ``CTRL.ENABLE`` in STOPPED, once word 0 of the pattern
+       SRAM and its repeated copy are registered
+     - ``dac_data`` = 0, ``dac_marker`` = 0
+     - starts a frame, the channel enters RUNNING
+   * - RUNNING
+     - a frame sync in ARMED
+     - the samples of the running frame
+     - restarts the frame
+
+A frame start restarts every source and the jitter PRBS from their seeds and
+clears the victim and aggressor history. The arm write completes on the bus
+only after the channel is ARMED, so a frame sync is accepted once the arm
+write has completed. A frame sync in the same cycle as a stop is ignored. A
+stop clears every pipeline stage, so ``dac_data`` is 0 and ``dac_marker``
+low from the first ``clk_smp`` edge after ``STATE`` becomes STOPPED.
+
+Pipeline and latency
+--------------------
+
+Latency counts ``clk_smp`` edges from the edge that samples ``frame_sync``
+high at the port (edge 0) to the edge that launches the frame's first sample
+on ``dac_data``. It is 10 cycles for every source, table set and delay, and
+for a frame started from ARMED or during RUNNING. ``dac_marker`` is high for
+exactly the cycle that carries the first sample of a frame. Frames follow
+each other without a gap: the last cycle of the old frame leaves at edge 9
+and the new frame's first cycle at edge 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Victim and delay path
+     - Crosstalk path
+   * - 0
+     - ``frame_sync`` capture flop
+     -
+   * - 1
+     - victim word and history, jitter PRBS window
+     - aggressor window
+   * - 2
+     - jitter FIR partial sums
+     - table addresses, registered beside the SRAMs
+   * - 3
+     - jitter FIR sum ``A``
+     - SRAM read (address sampled)
+   * - 4
+     - ``J`` and ``iJ``, copies toward the lanes
+     - table output registers beside the SRAM pins
+   * - 5
+     - ``D`` in each lane
+     - crosstalk sum, first level
+   * - 6
+     - levels selected, ``f * Δ`` in carry-save form
+     - ``X`` beside the tables
+   * - 7
+     - product resolved, sign applied
+     - ``X`` in the lane
+   * - 8
+     - ``y``
+     - ``X`` aligned with ``y``
+   * - 9
+     - ``y + X``, rounding and saturation
+     -
+   * - 10
+     - ``dac_data`` output register
+     -
+
+Throughput is 32 samples every cycle in RUNNING, with no stall path anywhere
+in the datapath. The level registers, ``Δ`` and ``J`` reach the lanes as
+registered copies beside each group of eight lanes. A write to a level, tap,
+jitter or ``P`` register while RUNNING takes effect whole at one cycle
+boundary: every sample of a cycle uses either the old or the new value.
+
+Host access
+-----------
+
+The slave registers each transfer's address, direction and write data in
+``clk_fab`` flops, raises ``req`` and holds ``ahb_hreadyout`` low. The
+sample domain synchronizes ``req``, copies the held buses into its own flops
+at the edge that first sees ``req`` high, performs the access, and raises
+``ack`` with the read data held in ``clk_smp`` flops. The slave returns the
+data and OKAY or ERROR when its synchronized ``ack`` arrives, and lowers
+``req``. The sample domain lowers ``ack`` when it sees ``req`` low. The only
+crossings are ``req``, ``ack``, the sample reset (synchronized into
+``clk_fab``), and the held buses in both directions, which are qualified by
+the synchronized handshake.
+
+The tables and the pattern SRAM are written 32 bits at a time through a
+256-bit staging register, and the write to the last slice of a word commits
+the word. The datapath owns the SRAM ports in ARMED and RUNNING, so host
+accesses to any SRAM are refused with ERROR unless the channel is STOPPED.
+The SRAM wrappers block every write while ``scan_en`` is high or the sample
+reset is asserted.
+
+Resets of one domain alone
+--------------------------
+
+A sample reset (``smp_rst_n`` low) stops the channel. At the first
+``clk_smp`` edge with the internal reset asserted, ``dac_data`` becomes 0,
+``dac_marker`` low, the channel STOPPED, ``ack`` low, and every gated
+register takes its reset value. SRAM contents are kept. The fabric-domain
+copy of the reset asserts at once, so a pending transfer ends with ERROR and
+every transfer gets ERROR until the second ``clk_fab`` edge after
+``smp_rst_n`` rises. After the release the sample domain ignores ``req``
+until it has seen it low, so an access that was cut by the reset is never
+repeated.
+
+A fabric reset (``ahb_hresetn`` low) stops only the slave. From the first
+``clk_fab`` edge with it low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low,
+``req`` low, and no transfer is accepted. The sample domain keeps running and
+finishes an access that it had started. A transfer in the first cycle after
+the release is accepted, and its request waits until four ``clk_fab`` edges
+after the release and until the synchronized ``ack`` is low, so that the
+acknowledge of an abandoned access can never answer it.
+
+Clock gating
+------------
+
+Every register bank that the host writes sits behind a ``seg_clock_gate``
+(``ICGx1``, test enable on ``scan_en``) whose enable is the bank's write
+strobe or the sample reset. A bank is one register of the map, or one
+32-bit slice of the staging register.
+
+Scan
+----
+
+Full scan uses 32 chains within 5% of each other in length (about 250 flops
+each), loaded and unloaded at once through ``scan_in[31:0]`` and
+``scan_out[31:0]`` on the south edge. Scan flops are ``SDFHx1`` (inverting
+output, so a chain inverts at every stage). A lockup latch sits where a
+chain passes between the ``clk_fab`` and ``clk_smp`` trees. The flops of the
+two reset synchronizers are the only flops left out of the chains. The scan
+ports stand in the RTL, with ``scan_out`` tied low, and are rewired by scan
+insertion. ``smp_rst_n`` is held low while ``scan_en`` falls, so that the
+end of shift writes no SRAM.
+
+Floorplan
+---------
+
+The outline is an L: a rectangle of width ``W`` and height ``H`` whose
+northeast corner, ``W/3`` by ``H/2``, is cut out for the DAC retiming and
+serializer block. The die is a rectilinear area of six vertices, and the
+hand-off LEF and GDS carry the same L. Utilization is the standard-cell and
+macro area of the synthesized netlist over the core area of the L. At the
+planned 50%, with about 6,500 um2 of cells and 8,480 um2 of macros, the L
+holds about 30,000 um2, near 210 by 172 um with a 70 by 86 um notch. The
+outline is fixed at RTL freeze from the measured netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - AHB-Lite slave, register bank, sequencer, frame-sync capture flop
+   * - North-west
+     - pattern SRAM (pins east), victim, aggressor and jitter sources
+   * - Centre
+     - the five table SRAMs in two columns, three and two, with their pin
+       edges facing a vertical channel that holds the address and output
+       registers and the crosstalk sum
+   * - Band along the notch's inner edges
+     - the 32 lanes, 16 along each edge, each output register near its pins
+   * - South edge
+     - test bus, ``clk_smp`` and ``smp_rst_n`` below the centre channel
+
+Each table SRAM has its 521 signal pins on one vertical edge (M4), with the
+256 read outputs in the lowest 12.3 um of it. The macros are placed R0, MY,
+MX or R180, never turned by 90 degrees, and neighbours in a column are
+mirrored so that their output windows spread along the channel. Summing the
+five tables in the channel sends 32 sums of 11 bits to the lanes instead of
+five 256-bit buses.
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, fed from the
+chip's bumps over the block's M9 straps. The static drop is at most 3% on
+VDD and on VSS, with each table SRAM taken at 5 mW and the pattern SRAM at
+2 mW.
+
+Leakage recovery
+----------------
+
+Implementation maps to RVT and LVT and uses SLVT only where the slow corner
+needs it. Leakage recovery is a scripted ECO on the routed database that
+swaps cells between Vt flavours of the same footprint, with no placement or
+routing change, until SLVT is at most 32% and RVT at least 35% of the cells,
+with setup and hold still met in both modes at every corner.
