@@ -121,7 +121,7 @@ writes. Every write is idempotent.
      - ``ID``
      - RO
      - [31:8] 0x534547, [7:4] version 1, [3:0] ``PDJ_HISTORY``
-     - 0x53454713
+     - 0x53454712
      -
    * - 0x0004
      - ``CTRL``
@@ -191,7 +191,7 @@ writes. Every write is idempotent.
      - 0
      - one cycle boundary
    * - 0x0060 + 4w, w < 2^PDJ_HISTORY / 4
-     - ``PDJ0`` to ``PDJ1``
+     - ``PDJ0`` (one word at ``PDJ_HISTORY`` = 2)
      - RW
      - byte ``b`` holds the signed entry ``P[4w+b]``
      - 0
@@ -221,9 +221,11 @@ A write to slice ``k`` below the last slice of an SRAM word stores the data
 in slice ``k`` of the staging register, whatever the word address. The write
 to the last slice (7 for a table, 1 for the pattern) writes the whole word:
 the staged slices below it and the written data in the last slice, at the
-word address of that last write. Slices are written in any order before the
-last one. The staging register is reset by the sample reset, and is shared by
-all six SRAMs.
+word address of that last write. The last slice's data goes straight to the
+SRAM and is not staged. Slices are written in any order before the last one,
+and stay staged after a commit until they are written again. The staging
+register holds slices 0 to 6, is shared by all six SRAMs (pattern slice 0 is
+staging slice 0), and is cleared by the sample reset.
 
 A read of any slice reads the whole word from the SRAM and returns the slice.
 The read data is captured after the macro's read, so a read right after a
@@ -241,11 +243,22 @@ with the two-cycle response of AHB-Lite (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high). ``ahb_hrdata`` is valid in the last
 cycle of an OKAY read and is 0 otherwise.
 
-A transfer takes about five ``clk_fab`` cycles: one to register the data
-phase, two to three for ``req`` to cross and be served, and two for ``ack``
-to return. An SRAM read takes three ``clk_smp`` cycles more than a register
-access. The next transfer's request waits until the previous ``ack`` has
-been seen low.
+``req`` rises at the first ``clk_fab`` edge after the address phase. The
+sample domain raises ``ack`` one ``clk_smp`` edge after the edge that first
+sees ``req`` high for a register access, four edges after it for an SRAM
+read, and 6 to 12 edges after it for an arm write from STOPPED (the prefetch
+of word 0 takes longer for patterns under 33 bits). The slave registers the
+response at the third ``clk_fab`` edge after ``ack`` rises. A register
+access therefore takes five ``clk_fab`` cycles for OKAY and six for ERROR,
+an SRAM read six, an arm write seven or eight, and any of them one more when
+the two clocks' edges fall close together. The next transfer's request
+waits until the previous ``ack`` has been seen low.
+
+A register write reaches the samples at one cycle boundary. Counted from the
+``clk_smp`` edge at which the register changes, a write to ``TABLE_SET`` or
+a tap shows in ``dac_data`` nine edges later, and a write to ``LEVELS``,
+``JITTER`` or ``P`` seven edges later. A stop takes effect one ``clk_smp``
+edge after its ``ack``.
 
 Outcomes where requests meet
 ----------------------------
@@ -274,8 +287,9 @@ Outcomes where requests meet
      - each one restarts the frame with the same latency
    * - Frame sync in the cycle in which a stop takes effect
      - ignored, STOPPED
-   * - Frame sync in the cycle in which ARMED is entered
-     - ignored, the bus transfer has not completed yet
+   * - Frame sync sampled at the edge at which ARMED is entered
+     - starts the frame; one sampled earlier is ignored. The host sees ARMED
+       only through the arm write's OKAY, some ``clk_fab`` cycles later
    * - ``TABLE_SET`` written while RUNNING
      - every sample of one cycle uses the new set, and every later cycle
    * - Level, tap, jitter or ``P`` register written while RUNNING
@@ -283,9 +297,10 @@ Outcomes where requests meet
    * - Seed or ``SOURCE`` written while ARMED or RUNNING
      - used from the next frame start
    * - Sample reset during a transfer
-     - the transfer ends with ERROR; any transfer until the second
-       ``clk_fab`` edge after ``smp_rst_n`` rises ends with ERROR; the access
-       is never repeated after the release
+     - the transfer ends with ERROR, and may already have been performed (an
+       SRAM commit just before the reset is kept); a transfer accepted up to
+       the first ``clk_fab`` edge after ``smp_rst_n`` rises ends with ERROR;
+       the access is never repeated after the release
    * - Sample reset during a staged SRAM write
      - staged slices are cleared; a later commit writes zeros below the
        committed slice
@@ -311,8 +326,9 @@ Reset values and windows
    * - ``smp_rst_n`` rises
      - the sample domain leaves reset at the second ``clk_smp`` edge after it
    * - ERROR window of the slave
-     - from the first ``clk_fab`` edge after ``smp_rst_n`` falls to the
-       second ``clk_fab`` edge after it rises
+     - every response registered from the first ``clk_fab`` edge after
+       ``smp_rst_n`` falls is ERROR; a transfer accepted at the first edge
+       after it rises gets ERROR, one accepted at the second edge is served
    * - ``ahb_hresetn`` sampled low
      - from that ``clk_fab`` edge: ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0,
        nothing accepted

@@ -178,8 +178,12 @@ bit after the edge and lose the oldest bit of the history, so the table
 entry of one edge would change with the jitter.
 
 ``PDJ_HISTORY`` sets the number of ``P`` entries (``2^PDJ_HISTORY``) and the
-depth of each lane's lookup mux. It is 3, and may lie between 2 and 4. It is
-a parameter of the RTL, never overridden at instantiation.
+depth of each lane's lookup mux. It may lie between 2 and 4, and is set to
+come nearest the planned 47,000 placed cells. The first placed run at 3 held
+48,978 standard cells, about 2,000 over the plan, while one step of the
+parameter moves about 1,600 cells and the clock tree and scan hold buffers
+are still to come, so it is 2. It is a parameter of the RTL, never
+overridden at instantiation.
 
 Crosstalk
 ---------

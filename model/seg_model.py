@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-PDJ_HISTORY = 3
+PDJ_HISTORY = 2
 SAMPLES_PER_CYCLE = 32
 UI_PER_CYCLE = 16
 TABLES = 5
@@ -224,7 +224,7 @@ def _self_check():
         assert sum(bits[:period]) == 1 << (length - 1), length
     assert prbs(31, 0, 40) == prbs(31, 0x7FFFFFFF, 40)
     assert prbs(7, 0x80, 20) == prbs(7, 0x7F, 20)
-    assert ID_VALUE == 0x53454713
+    assert ID_VALUE == 0x53454712
 
     # sample 0 of a frame with no delay shows v[0] = 1 at LEVEL_HI, and (168 + 8) >> 4 = 11 rounds half up
     config = Config(source=0, victim_seed=0x7F, level_hi=168, level_lo=-168)

@@ -1,5 +1,5 @@
 module seg_channel #(
-  parameter int PDJ_HISTORY = 3
+  parameter int PDJ_HISTORY = 2
 ) (
   input  logic         clk_smp,
   input  logic         smp_rst_n,

@@ -1,6 +1,6 @@
 module seg_lane #(
   parameter int LANE = 0,
-  parameter int PDJ_HISTORY = 3
+  parameter int PDJ_HISTORY = 2
 ) (
   input  logic                          clk,
   input  logic                          rst,

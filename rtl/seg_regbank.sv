@@ -1,5 +1,5 @@
 module seg_regbank #(
-  parameter int PDJ_HISTORY = 3
+  parameter int PDJ_HISTORY = 2
 ) (
   input  logic                          clk,
   input  logic                          rst,

@@ -224,10 +224,11 @@ def switch():
         {"level_hi": 1200, "level_lo": -300},
         {"jit_offset": 40, "jit_shift": 1},
         {"taps": first.taps[:20] + [rng.randint(-100, 100) for _ in range(4)] + first.taps[24:]},
-        {"pdj": first.pdj[:4] + [rng.randint(-128, 127) for _ in range(4)]},
+        {"pdj": first.pdj[:-4] + [rng.randint(-128, 127) for _ in range(4)]},
         {"table_set": 1},
     )
-    registers = (model.TABLE_SET, model.LEVELS, model.JITTER, model.TAPS + 20, model.PDJ + 4, model.TABLE_SET)
+    last_pdj = model.PDJ + 4 * ((1 << model.PDJ_HISTORY) // 4 - 1)
+    registers = (model.TABLE_SET, model.LEVELS, model.JITTER, model.TAPS + 20, last_pdj, model.TABLE_SET)
     for change, register in zip(changes, registers):
         steps.append(steps[-1].copy(**change))
         case.section(steps[-1].register_writes((register,)))
@@ -270,7 +271,8 @@ def delay():
         # crosstalk alone, with the aggressor at all ones for the largest sums
         dict(level_hi=0, level_lo=0, aggressor_seed=0),
     )
-    names = [model.AGGRESSOR_SEED, model.LEVELS, model.JITTER, model.PDJ, model.PDJ + 4] + [model.TAPS + 4 * w for w in range(8)]
+    names = [model.AGGRESSOR_SEED, model.LEVELS, model.JITTER] + [model.PDJ + 4 * w for w in range(pdj_size // 4)]
+    names += [model.TAPS + 4 * w for w in range(8)]
     for change in cases:
         config = base.copy(**change)
         case.section(config.register_writes(names))
