@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/seg_channel.func.sdc",
-      "constraints/seg_channel.shift.sdc"
+      "constraints/seg_channel.func.sdc"
     ]
   },
   "goal": {

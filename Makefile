@@ -1,0 +1,2 @@
+# implementation flow
+include flow/flow.mk

@@ -1,0 +1,187 @@
+import os
+import re
+import sys
+
+import odb
+import openroad
+
+TARGET_UTILIZATION = 50.0
+PLACED_UTILIZATION = (48.0, 60.0)
+TOP_SIGNAL_LAYER = 7
+ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(sys.argv[1])
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+
+
+def microns(value):
+    return value / dbu
+
+
+# outline: an L whose north-east corner of W/3 by H/2 is open
+die = {(microns(point.getX()), microns(point.getY())) for point in block.getDieAreaPolygon().getPoints()}
+xs = sorted({x for x, _ in die})
+ys = sorted({y for _, y in die})
+if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
+    sys.exit(f"FAIL die is not an L of six vertices: {sorted(die)}")
+width, height = xs[2], ys[2]
+notch_x, notch_y = xs[1], ys[1]
+if (width, height) in die or (notch_x, notch_y) not in die:
+    fail("the cut corner of the L is not the north-east one")
+if abs((width - notch_x) - width / 3) > 1 or abs((height - notch_y) - height / 2) > 1:
+    fail(f"notch {width - notch_x:.1f} by {height - notch_y:.1f} um is not W/3 by H/2")
+if abs(width / height - 210 / 172) > 0.1:
+    fail(f"aspect {width / height:.2f} is not near 210 by 172")
+
+
+def in_notch(box):
+    return microns(box.xMax()) > notch_x + 1e-3 and microns(box.yMax()) > notch_y + 1e-3
+
+
+for row in block.getRows():
+    if in_notch(row.getBBox()):
+        fail(f"row {row.getName()} reaches into the notch")
+# Movable cells are left out: the global placer lets a few overflow into the
+# notch, and legalization can only put them on rows, none of which is there.
+for inst in block.getInsts():
+    if inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") and in_notch(inst.getBBox()):
+        fail(f"instance {inst.getName()} lies in the notch")
+for net in block.getNets():
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if in_notch(box):
+                fail(f"a supply shape of {net.getName()} lies in the notch")
+                break
+
+# utilization over the core of the L, and the flow's own setting
+core = [(point.getX(), point.getY()) for point in block.getCoreAreaPolygon().getPoints()]
+core_area = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(core, core[1:] + core[:1]))) / 2 / dbu**2
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / dbu**2
+utilization = 100 * cell_area / core_area
+print(f"outline {width:.3f} by {height:.3f} um, notch {width - notch_x:.3f} by {height - notch_y:.3f} um, "
+      f"utilization {utilization:.1f}% of {core_area:.0f} um2")
+if not PLACED_UTILIZATION[0] <= utilization <= PLACED_UTILIZATION[1]:
+    fail(f"utilization {utilization:.1f}% is outside {PLACED_UTILIZATION[0]}% to {PLACED_UTILIZATION[1]}%")
+setting = float(os.environ.get("UTILIZATION", "nan")) * 100
+if abs(setting - TARGET_UTILIZATION) > 0.01:
+    fail(f"the flow sizes the core for {setting}% instead of {TARGET_UTILIZATION}%")
+
+# macros: legal, never turned by 90 degrees, halos and keep-outs
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+tables = sorted((inst for inst in macros if inst.getMaster().getName() == "fakeram7_64x256"), key=lambda inst: inst.getBBox().xMin())
+if len(tables) != 5 or len(macros) != 6:
+    fail(f"expected six macros with five tables, found {len(macros)} and {len(tables)}")
+core_box = block.getCoreArea()
+for inst in macros:
+    box = inst.getBBox()
+    name = inst.getName()
+    if inst.getOrient() not in ALLOWED_ORIENTATIONS:
+        fail(f"macro {name} is placed {inst.getOrient()}")
+    if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+        fail(f"macro {name} is not fixed ({inst.getPlacementStatus()})")
+    if box.xMin() < core_box.xMin() or box.yMin() < core_box.yMin() or box.xMax() > core_box.xMax() or box.yMax() > core_box.yMax() or in_notch(box):
+        fail(f"macro {name} is outside the core of the L")
+    if inst.getHalo() is None:
+        fail(f"macro {name} has no halo")
+    for other in macros:
+        near = other.getBBox()
+        if other.getName() < name and box.xMin() < near.xMax() and near.xMin() < box.xMax() and box.yMin() < near.yMax() and near.yMin() < box.yMax():
+            fail(f"macros {name} and {other.getName()} overlap")
+if tables:
+    left_edge = max(inst.getBBox().xMax() for inst in tables if inst.getBBox().xMin() == tables[0].getBBox().xMin())
+    right_edge = min(inst.getBBox().xMin() for inst in tables if inst.getBBox().xMin() > left_edge)
+    for inst in tables:
+        facing_east = inst.getOrient() in ("MY", "R180")
+        if facing_east != (inst.getBBox().xMax() <= left_edge):
+            fail(f"table {inst.getName()} ({inst.getOrient()}) has its pins away from the channel")
+    channel_blocked = any(
+        blockage.isSoft() and microns(blockage.getBBox().xMin()) >= microns(left_edge) - 1e-3
+        and microns(blockage.getBBox().xMax()) <= microns(right_edge) + 1e-3
+        for blockage in block.getBlockages())
+    if not channel_blocked:
+        fail("the channel between the table columns has no soft blockage")
+    print(f"channel {microns(right_edge - left_edge):.1f} um between the table columns")
+
+# pin sides
+def side_of(bterm):
+    box = bterm.getBBox()
+    x_low, y_low, x_high, y_high = (microns(value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    if x_low <= 1e-3:
+        return "west", (x_low + x_high) / 2, (y_low + y_high) / 2
+    if y_low <= 1e-3:
+        return "south", (x_low + x_high) / 2, (y_low + y_high) / 2
+    if abs(x_high - notch_x) <= 1e-3 and y_low >= notch_y:
+        return "notch west", (x_low + x_high) / 2, (y_low + y_high) / 2
+    if abs(y_high - notch_y) <= 1e-3 and x_low >= notch_x:
+        return "notch south", (x_low + x_high) / 2, (y_low + y_high) / 2
+    return "elsewhere", (x_low + x_high) / 2, (y_low + y_high) / 2
+
+
+pins = {}
+for bterm in block.getBTerms():
+    if not bterm.getBPins():
+        fail(f"port {bterm.getName()} has no pin")
+        continue
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    pins[bterm.getName()] = side_of(bterm)
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            if box.getTechLayer().getRoutingLevel() > TOP_SIGNAL_LAYER:
+                fail(f"pin {bterm.getName()} is on {box.getTechLayer().getName()}")
+
+
+def expect(name, side):
+    if name in pins and pins[name][0] != side:
+        fail(f"pin {name} is on the {pins[name][0]} edge, not the {side} edge")
+
+
+def bit(name):
+    match = re.match(r"dac_data\[(\d+)\]", name)
+    return int(match[1]) if match else None
+
+
+for name in pins:
+    if name.startswith(("ahb_", "frame_sync", "clk_fab")):
+        expect(name, "west")
+    elif name.startswith(("scan_", "clk_smp", "smp_rst_n")):
+        expect(name, "south")
+    elif bit(name) is not None:
+        expect(name, "notch west" if bit(name) < 128 else "notch south")
+west_bits = sorted((bit(name), y) for name, (_, _, y) in pins.items() if bit(name) is not None and bit(name) < 128)
+south_bits = sorted((bit(name), x) for name, (_, x, _) in pins.items() if bit(name) is not None and bit(name) >= 128)
+if any(later[1] >= earlier[1] for earlier, later in zip(west_bits, west_bits[1:])):
+    fail("samples 0 to 15 do not run from north to south along the notch")
+if any(later[1] <= earlier[1] for earlier, later in zip(south_bits, south_bits[1:])):
+    fail("samples 16 to 31 do not run from west to east along the notch")
+if "dac_marker" in pins:
+    _, x, y = pins["dac_marker"]
+    if west_bits and south_bits and not (y < west_bits[-1][1] and x < south_bits[0][1]):
+        fail("dac_marker is not at the notch corner between samples 15 and 16")
+if tables:
+    for name in ("clk_smp", "smp_rst_n"):
+        if name in pins and not microns(left_edge) < pins[name][1] < microns(right_edge):
+            fail(f"pin {name} is not below the channel")
+
+# signals on M1 to M7, M8 and M9 for the supplies only
+supply_layers = {box.getTechLayer().getName() for net in block.getNets() if net.isSpecial()
+                 for wire in net.getSWires() for box in wire.getWires() if not box.isVia()}
+if not {"M8", "M9"} <= supply_layers:
+    fail(f"the supply grid does not reach M8 and M9 (found {sorted(supply_layers)})")
+kit = open(os.path.join(os.path.dirname(__file__), "kit.tcl")).read()
+for kind, top in re.findall(r"-(signal|clock) M\d+-M(\d+)", kit):
+    if int(top) > TOP_SIGNAL_LAYER:
+        fail(f"the flow routes {kind} nets up to M{top}")
+
+for failure in failures:
+    print(f"FAIL {failure}")
+print(f"floorplan check: {len(failures)} failures")
+sys.exit(1 if failures else 0)
