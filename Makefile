@@ -1,2 +1,19 @@
+.DEFAULT_GOAL := ci
+
 # implementation flow
 include flow/flow.mk
+
+# verification
+.PHONY: ci bench cases four-state
+
+ci:
+	flow/ci.sh
+
+bench:
+	signoff run signoff/seg_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+cases:
+	python3 tests/cases/generate.py
+
+four-state:
+	tests/four_state.sh build/four_state

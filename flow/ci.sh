@@ -23,7 +23,9 @@ step() {
 }
 
 step lock signoff lock
-step bench signoff run signoff/seg_channel.toml --only lock,design,bench,mutants --out build/ci/signoff
+step cases sh -c 'python3 model/seg_model.py && python3 tests/cases/generate.py && git diff --exit-code --stat tests/cases'
+step bench signoff run signoff/seg_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
+step four_state tests/four_state.sh build/ci/four_state
 step flow make ci-flow THREADS=8
 step early signoff run signoff/seg_channel.toml --early build/seg_channel/3_1_global_place.odb --out build/ci/early
 step floorplan make check-floorplan

@@ -4,6 +4,7 @@ set -eu
 cd "$(dirname "$0")/.."
 out=${1:-build/four_state}
 mkdir -p "$out"
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 # icarus can't parse the kit models' specify blocks, so run-time copies go without them

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Setup is the worst slack at SS
+(0.63 V, 100 C) with 30 ps uncertainty and 5% derates, hold the worst slack
+at FF. Before the clock tree both use ideal clocks and placement parasitics.
+Area is the standard-cell area of the netlist over the core of the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`01_first_placement`
+     - 866090b
+     - placement
+     - +84.8
+     - 0
+     - +0.1
+     - not routed
+     - not routed
+     - 48,978
+     - 6,952
+   * - :doc:`02_history_2`
+     - da1dd85
+     - placement
+     - +64.2
+     - 0
+     - +0.2
+     - not routed
+     - not routed
+     - 47,248
+     - 6,751
