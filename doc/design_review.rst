@@ -24,9 +24,10 @@ same plan, and each of them held for the plan as it was.
      - serious
      - Each clock gate's enable is the bank's write strobe or the domain's
        reset.
-     - bench run ``resets`` (reset values read back after a sample reset in
-       mid-traffic); four-state simulation; gate-level simulation from random
-       starts
+     - bench run ``sample_reset`` (every gated register read back at its
+       reset value after a sample reset in mid-frame); the four-state
+       simulation; sign-off's gate-level simulation from random starts (not
+       yet run on the final netlist)
    * - R2
      - On the user pattern, word 0 was fetched only in ARMED, so a frame
        sync during RUNNING, or one on the same edge as the arm write, gave
@@ -35,7 +36,7 @@ same plan, and each of them held for the plan as it was.
      - Word 0 is held in its own register from ARMED until STOPPED, and the
        SRAM is read from word 1 at edge 1. The arm write completes only
        once ARMED is reached, so a frame sync is accepted only after it.
-     - bench runs ``sources`` and ``resync``: the same latency on every
+     - bench runs ``sources`` and ``pattern``: the same latency on every
        source, for frames started from ARMED and back to back in RUNNING
    * - R3
      - Select, subtract and a 13 by 6 multiply in one stage took about
@@ -61,8 +62,8 @@ same plan, and each of them held for the plan as it was.
      - serious
      - ``ahb_hresetn`` is released synchronously by the chip and used as the
        slave's synchronous reset.
-     - bench run ``resets``: fabric reset in mid-transfer, access in the
-       first cycle after release
+     - bench run ``fabric_reset``: fabric reset during a write, transfers at
+       the release edge
    * - R6
      - A rectangular die with the notch blocked gave a LEF with obstructions
        over the notch, which the DAC block would overlap, and read 41%
@@ -88,7 +89,7 @@ same plan, and each of them held for the plan as it was.
      - minor
      - The output and marker flops have a synchronous clear, and the
        interface gives both windows in cycles.
-     - bench run ``resets``
+     - bench runs ``sample_reset`` and ``fabric_reset``
    * - R9
      - Latency had no definition, and the planned stages with four spare
        ones exceeded 13 cycles.
@@ -103,8 +104,10 @@ same plan, and each of them held for the plan as it was.
      - The SRAM wrappers block writes while ``scan_en`` is high or the
        sample reset is asserted, and the reset is held while ``scan_en``
        falls.
-     - bench run ``scan``: tables read back unchanged after a shift burst
-       under reset
+     - bench run ``scan``: every SRAM word read back unchanged after
+       ``scan_en`` pulses with the reset held. In RTL no chain loads the
+       write-enable flop, so the case itself shows only on the scan
+       netlist, which has not been simulated with it yet
    * - R11
      - The sizing parameter was set from the synthesized count, which misses
        the clock tree and hold buffers by about 20%.
@@ -120,8 +123,8 @@ same plan, and each of them held for the plan as it was.
      - The sample domain copies the held buses when it first sees ``req``.
        After a fabric reset the first request waits four ``clk_fab`` edges
        and for ``ack`` low.
-     - bench run ``resets``: fabric reset during a table read, then a write
-       and a read in the first cycle after release
+     - bench run ``fabric_reset``: register and table reads abandoned at
+       seven delays, each followed by a transfer at the release edge
    * - S2
      - With ``D`` of 2.5 samples, the delay of the edge between UI 9 and 10
        was looked up with bits 11, 10 and 9, so the entry of one edge
@@ -129,8 +132,8 @@ same plan, and each of them held for the plan as it was.
      - serious
      - ``P`` is indexed by the victim UI of sample ``t - iJ`` and the UI
        before it, with the victim history carried to the lanes.
-     - bench run ``pdj``: steps of the jitter offset across 64 and 128 with
-       an edge-specific table, against the model
+     - bench run ``delay``: jitter offsets up to 255 with random ``P``
+       entries, bit-exact against the model
    * - S3
      - A 1 ns sample reset between the commit of slice 7 and the return of
        ``ack`` cleared the staging register, and the repeated access wrote
@@ -139,11 +142,13 @@ same plan, and each of them held for the plan as it was.
      - The sample reset enters ``clk_fab`` with asynchronous assertion, so a
        pending transfer ends with ERROR, and after the release the sample
        domain waits to see ``req`` low.
-     - bench run ``resets``: short sample reset during a staged write
+     - bench run ``sample_reset``: short reset pulses during pending writes,
+       which must not be repeated
    * - S4
      - Pattern lengths that are not a multiple of 16 bits were undefined, so
        a 130-bit pattern could repeat 128 or 144 bits.
      - serious
      - The length is any number of bits from 1 to 16,384, and the source
        joins the pattern's end to its start within a cycle.
-     - bench run ``sources``: lengths of 1, 7, 130 and several thousand bits
+     - bench run ``pattern``: lengths of 1, 2, 7, 16, 17, 32, 33, 64, 65,
+       128, 130 and 16,384 bits, with restarts
