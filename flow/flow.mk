@@ -32,13 +32,13 @@ synth:
 
 floorplan: synth
 	@STAGE_SETTINGS="UTILIZATION" $(STAGE) $(BUILD_DIR)/2_floorplan.odb \
-	  "$(OPENROAD) -python -exit flow/floorplan.py 2>&1 | tee $(BUILD_DIR)/2_floorplan.log" \
-	  $(BUILD_DIR)/1_synth.odb flow/floorplan.py flow/pdn.tcl
+	  "$(OPENROAD) -python -exit flow/floorplan.py 2>&1 | tee $(BUILD_DIR)/2_floorplan.log && $(OPENROAD) -python -exit flow/scan_swap.py $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.odb 2>&1 | tee -a $(BUILD_DIR)/2_floorplan.log" \
+	  $(BUILD_DIR)/1_synth.odb flow/floorplan.py flow/pdn.tcl flow/scan_swap.py
 
 global-place: floorplan
 	@STAGE_SETTINGS="PLACE_DENSITY" $(STAGE) $(BUILD_DIR)/3_1_global_place.odb \
-	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_1_global_place.log flow/global_place.tcl" \
-	  $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/kit.tcl $(SDC_FILE)
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_1_global_place.log flow/global_place.tcl && $(OPENROAD) -python -exit flow/scan_stitch.py $(BUILD_DIR)/3_1_global_place.odb $(BUILD_DIR)/3_1_global_place.odb 2>&1 | tee $(BUILD_DIR)/3_1_scan_stitch.log" \
+	  $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/kit.tcl flow/scan_stitch.py $(SDC_FILE)
 
 place: global-place
 	@STAGE=3_place $(STAGE) $(BUILD_DIR)/3_place.odb \

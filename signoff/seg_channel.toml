@@ -33,3 +33,28 @@ scheme = "reset"
 from = ["smp_rst_n"]
 modes = ["func"]
 reason = "asynchronous sample reset, into its reset synchronizers in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req"]
+reason = "request of the four-phase handshake, from clk_fab into clk_smp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regbank.ack"]
+reason = "acknowledge of the four-phase handshake, from clk_smp into clk_fab"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_write", "u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_ahb_slave.req_size_ok"]
+reason = "held transfer buses, stable while req is high and copied at the edge that first sees the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbank.ack_error", "u_regbank.ack_rdata"]
+reason = "held response, stable while ack is high and taken at the edge after the synchronized ack"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk_fab tree to the clk_smp tree"
