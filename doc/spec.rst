@@ -343,11 +343,17 @@ strobe or the sample reset. A bank is one register of the map, or one
 Scan
 ----
 
-Full scan uses 32 chains within 5% of each other in length (about 250 flops
-each), loaded and unloaded at once through ``scan_in[31:0]`` and
-``scan_out[31:0]`` on the south edge. Scan flops are ``SDFHx1`` (inverting
-output, so a chain inverts at every stage). A lockup latch sits where a
-chain passes between the ``clk_fab`` and ``clk_smp`` trees. The flops of the
+Full scan uses 32 chains within 5% of each other in length, loaded and
+unloaded at once through ``scan_in[31:0]`` and ``scan_out[31:0]`` on the
+south edge. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. With
+8,558 scan flops the chains hold 267 or 268 flops each. Scan flops are
+``SDFHx1``, whose output is inverted, so a chain of odd length returns its
+input inverted. The chains are stitched by placement, and the stitch writes
+the order of every chain, which the tester needs. The 92 ``clk_fab`` flops
+open one chain and are followed by a lockup latch (``DLLx1``, transparent
+while the launching clock is low) where that chain passes to the
+``clk_smp`` tree. A synchronizer's first stage is always followed in its
+chain by its second stage. The flops of the
 two reset synchronizers are the only flops left out of the chains. The scan
 ports stand in the RTL, with ``scan_out`` tied low, and are rewired by scan
 insertion. ``smp_rst_n`` is held low while ``scan_en`` falls, so that the
