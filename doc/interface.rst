@@ -254,8 +254,9 @@ an SRAM read six, an arm write seven or eight, and any of them one more when
 the two clocks' edges fall close together. The next transfer's request
 waits until the previous ``ack`` has been seen low.
 
-A register write reaches the samples at one cycle boundary. Counted from the
-``clk_smp`` edge at which the register changes, a write to ``TABLE_SET`` or
+A register write reaches the samples at one cycle boundary. The register
+changes at the ``clk_smp`` edge that raises ``ack``. Counted from that edge
+to the edge that launches the first cycle computed with the new value, a write to ``TABLE_SET`` or
 a tap shows in ``dac_data`` nine edges later, and a write to ``LEVELS``,
 ``JITTER`` or ``P`` seven edges later. A stop takes effect one ``clk_smp``
 edge after its ``ack``.

@@ -211,7 +211,23 @@ def pattern():
     case.save()
 
 
-# table sets and cycle-boundary registers written while RUNNING
+# the steps take about 590 cycles of the first frame
+SWITCH_CYCLES = 700
+
+
+# One tap of the word moves by 96 and the other three by at most 6, so that A and J change in
+# every cycle whatever the jitter bits. The testbench can then place each switch to one cycle.
+def retuned_taps(rng, taps, word):
+    taps = list(taps)
+    for index in range(4 * word, 4 * word + 4):
+        if index % 4 == word % 4:
+            taps[index] += -96 if taps[index] >= 0 else 96
+        else:
+            taps[index] += rng.choice((-1, 1)) * rng.randint(1, 6)
+    return taps
+
+
+# table sets and cycle-boundary registers written while RUNNING, one register per step
 def switch():
     rng = random.Random(4)
     case = Case("switch")
@@ -219,21 +235,34 @@ def switch():
     case.section(setup_writes(first, (1, 2)))
 
     steps = [first]
-    changes = (
-        {"table_set": 2},
-        {"level_hi": 1200, "level_lo": -300},
-        {"jit_offset": 40, "jit_shift": 1},
-        {"taps": first.taps[:20] + [rng.randint(-100, 100) for _ in range(4)] + first.taps[24:]},
-        {"pdj": first.pdj[:-4] + [rng.randint(-128, 127) for _ in range(4)]},
-        {"table_set": 1},
-    )
-    last_pdj = model.PDJ + 4 * ((1 << model.PDJ_HISTORY) // 4 - 1)
-    registers = (model.TABLE_SET, model.LEVELS, model.JITTER, model.TAPS + 20, last_pdj, model.TABLE_SET)
-    for change, register in zip(changes, registers):
+
+    def step(register, **change):
         steps.append(steps[-1].copy(**change))
         case.section(steps[-1].register_writes((register,)))
 
-    case.frame(steps, 600)
+    step(model.TABLE_SET, table_set=2)
+    step(model.LEVELS, level_hi=1200, level_lo=-300)
+    step(model.JITTER, jit_offset=180, jit_shift=3)
+    for word in range(8):
+        step(model.TAPS + 4 * word, taps=retuned_taps(rng, steps[-1].taps, word))
+    for word in range((1 << model.PDJ_HISTORY) // 4):
+        pdj = list(steps[-1].pdj)
+        for index in range(4 * word, 4 * word + 4):
+            pdj[index] += -80 if pdj[index] >= 0 else 80
+        step(model.PDJ + 4 * word, pdj=pdj)
+
+    # J passes 255 in many cycles from here on, which would hide later tap and P writes
+    step(model.JITTER, jit_offset=230, jit_shift=1)
+    step(model.TABLE_SET, table_set=1)
+
+    # every step must change every cycle, or its switch could hide in the cycles that agree
+    words = [model.frame(config, SWITCH_CYCLES) for config in steps]
+    for index in range(1, len(steps)):
+        for cycle in range(SWITCH_CYCLES):
+            if words[index][cycle] == words[index - 1][cycle]:
+                sys.exit(f"switch: step {index} leaves cycle {cycle} unchanged")
+
+    case.frame(steps, SWITCH_CYCLES)
     case.frame(steps[-1], 150, last=True)
     case.save()
 
