@@ -245,8 +245,8 @@ cycle of an OKAY read and is 0 otherwise.
 
 ``req`` rises at the first ``clk_fab`` edge after the address phase. The
 sample domain raises ``ack`` one ``clk_smp`` edge after the edge that first
-sees ``req`` high for a register access, four edges after it for an SRAM
-read, and 6 to 12 edges after it for an arm write from STOPPED (the prefetch
+sees ``req`` high for a register access, four edges after it for a pattern
+read, five for a table read, and 6 to 12 edges after it for an arm write from STOPPED (the prefetch
 of word 0 takes longer for patterns under 33 bits). The slave registers the
 response at the third ``clk_fab`` edge after ``ack`` rises. A register
 access therefore takes five ``clk_fab`` cycles for OKAY and six for ERROR,

@@ -52,11 +52,15 @@ module seg_xtalk_tables (
     end
   end
 
-  // host read: address registered, macro read, then the slice captured
-  logic [4:0] host_read_q;
-  logic [4:0] host_sample_q;
-  logic [2:0] slice_q;
-  logic [2:0] slice_q2;
+  // host read: address registered, macro read, output register, then the slice selected
+  // the slice is taken from the output registers and not from the macro pins, because the
+  // 1,280-to-32 select spans both table columns and does not fit behind the macro's read
+  logic [4:0]  host_read_q;
+  logic [4:0]  host_sample_q;
+  logic [4:0]  host_select_q;
+  logic [2:0]  slice_q;
+  logic [2:0]  slice_q2;
+  logic [2:0]  slice_q3;
   logic [31:0] host_word [5];
   logic [31:0] selected;
 
@@ -64,27 +68,30 @@ module seg_xtalk_tables (
     if (rst) begin
       host_read_q <= 5'd0;
       host_sample_q <= 5'd0;
+      host_select_q <= 5'd0;
       table_rvalid <= 1'b0;
     end else begin
       host_read_q <= host_owns ? host_table_read : 5'd0;
       host_sample_q <= host_read_q;
-      table_rvalid <= |host_sample_q;
+      host_select_q <= host_sample_q;
+      table_rvalid <= |host_select_q;
     end
   end
 
   always_ff @(posedge clk) begin
     slice_q <= host_slice;
     slice_q2 <= slice_q;
+    slice_q3 <= slice_q2;
   end
 
   for (genvar g = 0; g < 5; g++) begin : gen_slice
-    assign host_word[g] = host_sample_q[g] ? read_data[g][32*slice_q2+:32] : 32'd0;
+    assign host_word[g] = host_select_q[g] ? words[256*g+32*slice_q3+:32] : 32'd0;
   end
 
   assign selected = host_word[0] | host_word[1] | host_word[2] | host_word[3] | host_word[4];
 
   always_ff @(posedge clk) begin
-    if (|host_sample_q)
+    if (|host_select_q)
       table_rdata <= selected;
   end
 
