@@ -25,9 +25,9 @@ sample-bus pins on those edges.
 |---|---|---|---|
 | Samples per cycle | 32 | 32 | bench `workload`, dee936f |
 | Latency, frame sync to first sample | 13 cycles at most | 10 | bench `workload`, dee936f |
-| Bench, bit-exact against the model | 10 runs pass | 10 pass | `signoff --only bench`, dee936f |
-| Line and branch coverage | 90% | 100%, 100% | `signoff --only coverage`, 866090b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff --only mutants`, 866090b |
+| Bench, bit-exact against the model | 10 runs pass | 10 pass | `signoff --only bench`, 0c2178c |
+| Line and branch coverage | 90% | 100%, 100% | `signoff --only coverage`, 0c2178c |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants`, 0c2178c |
 | Placed cells | about 47,000 | 47,248 | run 02, da1dd85 |
 | Utilization over the L | 50% at the start | 50.2% | run 02, da1dd85 |
 | Setup at SS, 1.0 GHz, after placement | met | +64.2 ps (ideal clocks) | run 02, da1dd85 |
