@@ -244,15 +244,16 @@ with the two-cycle response of AHB-Lite (``ahb_hresp`` high with
 cycle of an OKAY read and is 0 otherwise.
 
 ``req`` rises at the first ``clk_fab`` edge after the address phase. The
-sample domain raises ``ack`` one ``clk_smp`` edge after the edge that first
-sees ``req`` high for a register access, four edges after it for a pattern
-read, five for a table read, and 6 to 12 edges after it for an arm write from STOPPED (the prefetch
-of word 0 takes longer for patterns under 33 bits). The slave registers the
-response at the third ``clk_fab`` edge after ``ack`` rises. A register
-access therefore takes five ``clk_fab`` cycles for OKAY and six for ERROR,
-an SRAM read six, an arm write seven or eight, and any of them one more when
-the two clocks' edges fall close together. The next transfer's request
-waits until the previous ``ack`` has been seen low.
+sample domain decodes the access in the cycle after the edge that first sees
+``req`` high, and registers the decision at the next edge. It raises ``ack``
+two edges after that first edge for a register access, five for a pattern
+read, six for a table read, and 7 to 13 for an arm write from STOPPED (the
+prefetch of word 0 takes longer for patterns under 33 bits). The slave
+registers the response at the third ``clk_fab`` edge after ``ack`` rises. A
+register access therefore takes five or six ``clk_fab`` cycles, an SRAM read
+six or seven and an arm write seven to nine, the larger figure when the two
+clocks' edges fall close together. The next transfer's request waits until
+the previous ``ack`` has been seen low.
 
 A register write reaches the samples at one cycle boundary. The register
 changes at the ``clk_smp`` edge that raises ``ack``. Counted from that edge

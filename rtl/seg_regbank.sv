@@ -73,15 +73,16 @@ module seg_regbank #(
   logic req_seen_low;
   logic start;
   logic decode;
+  logic execute;
   logic waiting;
   logic needs_wait;
   logic done;
   logic complete;
   logic dropped;
 
-  assign start = req_sync & req_seen_low & !decode & !waiting & !ack;
+  assign start = req_sync & req_seen_low & !decode & !execute & !waiting & !ack;
   assign done = arm_done | table_rvalid | pattern_rvalid;
-  assign complete = (decode & !needs_wait) | (waiting & done);
+  assign complete = (execute & !needs_wait) | (waiting & done);
 
   // an access whose req fell before it completed was abandoned by a fabric reset, and it is
   // finished without an ack so that it cannot answer the next transfer
@@ -92,12 +93,14 @@ module seg_regbank #(
     if (rst) begin
       req_seen_low <= 1'b0;
       decode <= 1'b0;
+      execute <= 1'b0;
       waiting <= 1'b0;
       ack <= 1'b0;
     end else begin
       req_seen_low <= !start & (req_seen_low | !req_sync);
       decode <= start;
-      waiting <= (decode & needs_wait) | (waiting & !done);
+      execute <= decode;
+      waiting <= (execute & needs_wait) | (waiting & !done);
       ack <= (complete & !dropped) | (ack & req_sync);
     end
   end
@@ -171,8 +174,16 @@ module seg_regbank #(
       access_error = 1'b1;
   end
 
-  assign write_ok = decode & cmd_write & !access_error;
-  assign read_ok = decode & !cmd_write & !access_error;
+  // the decode is registered, so that the write strobes and clock-gate enables start at flops
+  logic access_error_q;
+
+  always_ff @(posedge clk) begin
+    if (decode)
+      access_error_q <= access_error;
+  end
+
+  assign write_ok = execute & cmd_write & !access_error_q;
+  assign read_ok = execute & !cmd_write & !access_error_q;
 
   // register write strobes
   logic register_write;
@@ -468,8 +479,8 @@ module seg_regbank #(
   // response, held while ack is high
   always_ff @(posedge clk) begin
     if (complete) begin
-      ack_error <= decode & access_error;
-      ack_rdata <= decode ? register_rdata : (pattern_space ? pattern_rdata : table_rdata);
+      ack_error <= execute & access_error_q;
+      ack_rdata <= execute ? register_rdata : (pattern_space ? pattern_rdata : table_rdata);
     end
   end
 
