@@ -39,3 +39,33 @@ Area is the standard-cell area of the netlist over the core of the L.
      - not routed
      - 47,248
      - 6,751
+   * - :doc:`03_own_checks`
+     - e3a73d6
+     - own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`04_table_readback`
+     - da1dd85
+     - global route
+     - +2.4
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 52,195
+     - not recorded
+   * - :doc:`05_gate_enable`
+     - 0c2178c
+     - global route
+     - +4.4
+     - 0
+     - +4.6
+     - 0
+     - not routed
+     - 52,218
+     - not recorded
