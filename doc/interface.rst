@@ -247,7 +247,7 @@ cycle of an OKAY read and is 0 otherwise.
 sample domain decodes the access in the cycle after the edge that first sees
 ``req`` high, and registers the decision at the next edge. It raises ``ack``
 two edges after that first edge for a register access, five for a pattern
-read, six for a table read, and 7 to 13 for an arm write from STOPPED (the
+read, seven for a table read, and 7 to 13 for an arm write from STOPPED (the
 prefetch of word 0 takes longer for patterns under 33 bits). The slave
 registers the response at the third ``clk_fab`` edge after ``ack`` rises. A
 register access therefore takes five or six ``clk_fab`` cycles, an SRAM read

@@ -209,12 +209,12 @@ module seg_channel #(
     .window_valid       (aggressor_valid)
   );
 
-  // jitter delay, edge 4
-  logic [GROUPS*10-1:0] delay;
-  logic [GROUPS*2-1:0]  whole;
+  // jitter delay, edge 4, one copy for each half of a lane group
+  logic [GROUPS*20-1:0] delay;
+  logic [GROUPS*4-1:0]  whole;
 
   seg_jitter #(
-    .COPIES (GROUPS)
+    .COPIES (2 * GROUPS)
   ) u_jitter (
     .clk             (clk_smp),
     .frame_start     (frame_start),
@@ -275,8 +275,8 @@ module seg_channel #(
       .clk       (clk_smp),
       .rst       (rst),
       .out_valid (out_valid),
-      .delay     (delay[10*k+:10]),
-      .whole     (whole[2*k+:2]),
+      .delay     (delay[20*k+:20]),
+      .whole     (whole[4*k+:4]),
       .victim    (victim_window[4*k+:PDJ_HISTORY+5]),
       .cfg_pdj   (cfg_pdj),
       .level_hi  (level_hi),

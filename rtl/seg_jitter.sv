@@ -95,7 +95,7 @@ module seg_jitter #(
       jitter_whole = jitter[7:6];
   end
 
-  // one copy beside each lane group, kept apart in synthesis
+  // one copy beside each half of a lane group, kept apart in synthesis
   logic [9:0] delay_q [COPIES];
   logic [1:0] whole_q [COPIES];
 

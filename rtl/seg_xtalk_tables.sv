@@ -52,16 +52,17 @@ module seg_xtalk_tables (
     end
   end
 
-  // host read: address registered, macro read, output register, then the slice selected
-  // the slice is taken from the output registers and not from the macro pins, because the
-  // 1,280-to-32 select spans both table columns and does not fit behind the macro's read
+  // host read: address registered, macro read, output register, slice of each table, then
+  // the table. The select starts at the output registers and takes two edges, because the
+  // 1,280 bits that it chooses from span both table columns.
   logic [4:0]  host_read_q;
   logic [4:0]  host_sample_q;
   logic [4:0]  host_select_q;
+  logic [4:0]  host_pick_q;
   logic [2:0]  slice_q;
   logic [2:0]  slice_q2;
   logic [2:0]  slice_q3;
-  logic [31:0] host_word [5];
+  logic [31:0] host_word_q [5];
   logic [31:0] selected;
 
   always_ff @(posedge clk) begin
@@ -69,12 +70,14 @@ module seg_xtalk_tables (
       host_read_q <= 5'd0;
       host_sample_q <= 5'd0;
       host_select_q <= 5'd0;
+      host_pick_q <= 5'd0;
       table_rvalid <= 1'b0;
     end else begin
       host_read_q <= host_owns ? host_table_read : 5'd0;
       host_sample_q <= host_read_q;
       host_select_q <= host_sample_q;
-      table_rvalid <= |host_select_q;
+      host_pick_q <= host_select_q;
+      table_rvalid <= |host_pick_q;
     end
   end
 
@@ -85,13 +88,22 @@ module seg_xtalk_tables (
   end
 
   for (genvar g = 0; g < 5; g++) begin : gen_slice
-    assign host_word[g] = host_select_q[g] ? words[256*g+32*slice_q3+:32] : 32'd0;
+    always_ff @(posedge clk) begin
+      if (host_select_q[g])
+        host_word_q[g] <= words[256*g+32*slice_q3+:32];
+    end
   end
 
-  assign selected = host_word[0] | host_word[1] | host_word[2] | host_word[3] | host_word[4];
+  always_comb begin
+    selected = 32'd0;
+    for (int g = 0; g < 5; g++) begin
+      if (host_pick_q[g])
+        selected = host_word_q[g];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (|host_select_q)
+    if (|host_pick_q)
       table_rdata <= selected;
   end
 
