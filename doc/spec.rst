@@ -346,7 +346,7 @@ Scan
 Full scan uses 32 chains within 5% of each other in length, loaded and
 unloaded at once through ``scan_in[31:0]`` and ``scan_out[31:0]`` on the
 south edge. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. With
-8,558 scan flops the chains hold 267 or 268 flops each. Scan flops are
+8,733 scan flops the chains hold 272 or 273 flops each. Scan flops are
 ``SDFHx1``, whose output is inverted, so a chain of odd length returns its
 input inverted. The chains are stitched by placement, and the stitch writes
 the order of every chain, which the tester needs. The 92 ``clk_fab`` flops
@@ -369,7 +369,10 @@ hand-off LEF and GDS carry the same L. Utilization is the standard-cell and
 macro area of the synthesized netlist over the core area of the L. At the
 planned 50%, with about 6,500 um2 of cells and 8,480 um2 of macros, the L
 holds about 30,000 um2, near 210 by 172 um with a 70 by 86 um notch. The
-outline is fixed at RTL freeze from the measured netlist.
+outline is fixed at RTL freeze from the measured netlist: 6,853 um2 of cells
+and 8,483 um2 of macros give a die of 215.136 by 176.040 um with a notch of
+71.712 by 88.020 um, a die area of 31,560 um2 and a core area of 30,720 um2
+over the L, so the synthesized netlist fills 49.9% of it.
 
 .. list-table::
    :header-rows: 1

@@ -38,6 +38,16 @@ sample-bus pins on those edges.
 | Setup and hold, both modes, every corner, after routing | met | not run yet | |
 | Static IR drop per rail | 3% | not run yet | |
 
+## RTL freeze
+
+The RTL is frozen at commit e63d4e5. Its last three changes each answered a
+path of a placement or global-route report (runs 04 and 05). From here an
+RTL change needs a reason from a report, a review or a failing test. The
+outline that 50% starting utilization over the L gives for the frozen
+netlist (6,853 um2 of cells, 8,483 um2 of macros) is a die of 215.136 by
+176.040 um with a notch of 71.712 by 88.020 um, 31,560 um2 of die and
+30,720 um2 of core over the L.
+
 ## Status
 
 Closed: the specification, the reference model, the full-size RTL, the
