@@ -64,7 +64,9 @@ for net in block.getNets():
 # utilization over the core of the L, and the flow's own setting
 core = [(point.getX(), point.getY()) for point in block.getCoreAreaPolygon().getPoints()]
 core_area = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(core, core[1:] + core[:1]))) / 2 / dbu**2
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / dbu**2
+# filler and decap cells of a routed database are left out, since they only fill the rows
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                if inst.getMaster().getType() != "CORE_SPACER") / dbu**2
 utilization = 100 * cell_area / core_area
 print(f"outline {width:.3f} by {height:.3f} um, notch {width - notch_x:.3f} by {height - notch_y:.3f} um, "
       f"utilization {utilization:.1f}% of {core_area:.0f} um2")

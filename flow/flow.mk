@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/$(DESIGN)
 RTL_FILELIST ?= rtl/files.f
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
+FLOW_SDC ?= constraints/$(DESIGN).flow.sdc
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -15,14 +16,24 @@ MACROS = fakeram7_64x256 fakeram_256x64
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 UTILIZATION ?= 0.50
 PLACE_DENSITY ?= 0.60
+SETUP_MARGIN ?= 20
+HOLD_MARGIN ?= 10
+ROUTE_ADJUSTMENT ?= 0.25
+ROUTE_ITERATIONS ?= 64
+ROUTE_SETUP_LIMIT ?= -20
 
-export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE VT_LIST MACROS DONT_USE_CELLS UTILIZATION PLACE_DENSITY
+export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS UTILIZATION PLACE_DENSITY
+export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_LIMIT
 
 STAGE = flow/stage.sh
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 RTL_FILES = $(shell python3 flow/rtl_files.py $(RTL_FILELIST))
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan
+SDC_FILES = $(SDC_FILE) $(FLOW_SDC)
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+
+.PHONY: synth floorplan global-place place cts route final views ci-flow check-floorplan signoff
 
 synth:
 	@mkdir -p $(BUILD_DIR)/reports
@@ -38,12 +49,55 @@ floorplan: synth
 global-place: floorplan
 	@STAGE_SETTINGS="PLACE_DENSITY" $(STAGE) $(BUILD_DIR)/3_1_global_place.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_1_global_place.log flow/global_place.tcl && $(OPENROAD) -python -exit flow/scan_stitch.py $(BUILD_DIR)/3_1_global_place.odb $(BUILD_DIR)/3_1_global_place.odb 2>&1 | tee $(BUILD_DIR)/3_1_scan_stitch.log" \
-	  $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/kit.tcl flow/scan_stitch.py $(SDC_FILE)
+	  $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/kit.tcl flow/scan_stitch.py $(SDC_FILES)
 
 place: global-place
 	@STAGE=3_place $(STAGE) $(BUILD_DIR)/3_place.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_place.log flow/place.tcl && $(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.png" \
-	  $(BUILD_DIR)/3_1_global_place.odb flow/place.tcl flow/report.tcl flow/kit.tcl flow/layout_image.py $(SDC_FILE)
+	  $(BUILD_DIR)/3_1_global_place.odb flow/place.tcl flow/report.tcl flow/kit.tcl flow/layout_image.py $(SDC_FILES)
+
+cts: place
+	@$(STAGE) $(BUILD_DIR)/4_1_cts.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/4_1_cts.log flow/cts.tcl" \
+	  $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/kit.tcl $(SDC_FILES)
+	@STAGE=4_cts STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/4_cts.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/4_cts.log flow/cts_repair.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/4_cts_clocks.log flow/clock_report.tcl" \
+	  $(BUILD_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/clock_report.tcl flow/report.tcl flow/kit.tcl $(SDC_FILES)
+
+route: cts
+	@STAGE=5_1_grt STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SETUP_LIMIT" $(STAGE) $(BUILD_DIR)/5_1_grt.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_grt.log flow/global_route.tcl" \
+	  $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/report.tcl flow/kit.tcl $(SDC_FILES)
+	@STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/detail_route.tcl" \
+	  $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/kit.tcl
+
+final: route
+	@STAGE=6_final $(STAGE) $(BUILD_DIR)/6_final.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/final.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/6_final_clocks.log flow/clock_report.tcl" \
+	  $(BUILD_DIR)/5_route.odb flow/final.tcl flow/clock_report.tcl flow/report.tcl flow/kit.tcl $(SDC_FILES)
+	@$(STAGE) $(BUILD_DIR)/6_final.gds \
+	  "$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds && $(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.png" \
+	  $(BUILD_DIR)/6_final.def flow/stream.py flow/layout_image.py
+
+# hand-off views: abstract, timing models and parasitics for each corner, constraints for each mode
+views: final
+	@mkdir -p $(BUILD_DIR)/views
+	@$(STAGE) $(BUILD_DIR)/views/$(DESIGN).lef \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/views/lef.log flow/views_lef.tcl && $(PYTHON_EXE) flow/abstract.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/views/$(DESIGN).lef" \
+	  $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def flow/views_lef.tcl flow/abstract.py
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(STAGE) $(BUILD_DIR)/views/$(DESIGN)_$$corner.lib \
+	    "$(OPENROAD_RUN) -log $(BUILD_DIR)/views/lib_$$corner.log flow/views_lib.tcl && cp $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views/$(DESIGN)_$$corner.spef" \
+	    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views_lib.tcl flow/kit.tcl $(SDC_FILE) || exit 1; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode $(STAGE) $(BUILD_DIR)/views/$(DESIGN).$$mode.sdc \
+	    "$(OPENROAD_RUN) -log $(BUILD_DIR)/views/sdc_$$mode.log flow/views_sdc.tcl" \
+	    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views_sdc.tcl flow/kit.tcl constraints/$(DESIGN).$$mode.sdc || exit 1; \
+	done
+	@cp $(BUILD_DIR)/6_final.v $(BUILD_DIR)/views/$(DESIGN).v
+	@cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).gds
 
 # the placed database where there is one, else the global placement that ci-flow leaves
 CHECK_ODB ?= $(firstword $(wildcard $(BUILD_DIR)/3_place.odb) $(BUILD_DIR)/3_1_global_place.odb)
@@ -55,3 +109,7 @@ check-floorplan:
 ci-flow: global-place
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/ci_checks.log flow/ci_checks.tcl
 	$(OPENROAD) -python -exit flow/check_floorplan.py $(BUILD_DIR)/3_1_global_place.odb
+
+# every stage to GDS and views, the whole sign-off run and the project's own checks
+signoff:
+	flow/signoff.sh

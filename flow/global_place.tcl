@@ -1,7 +1,7 @@
 source flow/kit.tcl
 read_db $::env(BUILD_DIR)/2_floorplan.odb
 read_corners
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLOW_SDC)
 kit_settings
 
 # synthesis buffers go, repair puts back what the placement needs

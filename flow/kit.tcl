@@ -13,12 +13,13 @@ proc read_lefs {} {
     }
 }
 
-# ss for setup, ff for hold, and the macros' typical view in both
-proc read_corners {} {
+# ss for setup, ff for hold, and the macros' typical view at every corner
+proc read_corners {{corners {ss ff}}} {
     global lib_dir
     suppress_message STA 1212
-    define_corners ss ff
-    foreach {corner suffix} {ss SS ff FF} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set suffix [string toupper $corner]
         foreach vt $::env(VT_LIST) {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
@@ -38,6 +39,8 @@ proc kit_settings {} {
         set_dont_use [get_lib_cells */$pattern]
     }
     source $platform/setRC.tcl
+    # the platform gives clock wires 51 ohm/um, while M5, in the middle of the clock layers, has 19
+    set_wire_rc -clock -layer M5
     # the platform leaves M8 and M9 without resistance, which stops power analysis
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3

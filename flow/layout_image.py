@@ -54,7 +54,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name in macros:
         canvas.shapes(layers["macros"]).insert(instance.bbox())
-    elif "_ASAP7_75t_" in name and not name.startswith("TAPCELL"):
+    elif "_ASAP7_75t_" in name and not name.startswith(("TAPCELL", "FILLER", "DECAP")):
         canvas.shapes(layers["cells"]).insert(instance.bbox())
 
 view = lay.LayoutView()

@@ -1,8 +1,12 @@
 source flow/kit.tcl
 read_db $::env(BUILD_DIR)/3_1_global_place.odb
 read_corners
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLOW_SDC)
 kit_settings
+
+# Every port gets a buffer of its own beside its pin, so that the chip drives and loads one known
+# cell. The scan_out ports end up behind two buffers, the stitch's and this one.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # electrical repair and tie cells
 estimate_parasitics -placement

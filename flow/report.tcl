@@ -12,11 +12,16 @@ proc note {file text} {
 # cells and threshold voltage flavours
 set cells 0
 set taps 0
+set fill 0
 set macros 0
 set cell_area 0.0
 array set flavours {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fill
+        continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     if {[$master isBlock]} {
@@ -30,7 +35,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-note $report "cells: $cells standard cells, $taps taps and endcaps, $macros macros"
+note $report "cells: $cells standard cells, $taps taps and endcaps, $macros macros, $fill filler and decap cells"
 note $report [format "vt: SLVT %.1f%%, LVT %.1f%%, RVT %.1f%% of standard cells" \
     [expr {100.0 * $flavours(SL) / $cells}] [expr {100.0 * $flavours(L) / $cells}] [expr {100.0 * $flavours(R) / $cells}]]
 

@@ -1,0 +1,121 @@
+source flow/kit.tcl
+read_db $::env(BUILD_DIR)/3_place.odb
+read_corners
+read_sdc $::env(FLOW_SDC)
+kit_settings
+
+# Left on the net, the srams went on a macro tree of their own, and the register skew at ss grew
+# from 48 to 92 ps. Their clock pins leave the net here and join the register tree below.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+
+# clock trees
+set vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+set buffers [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt]
+# The tree builder sizes its own leaf clusters, which gave 72 ps of skew at ss against 105 ps with
+# 24 sinks within 30 um. Dummy loads are left out, since asking for them stopped it with CTS-0118.
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_$vt -sink_clustering_enable \
+    -repair_clock_nets -dont_use_dummy_load
+
+# A register that the tree builder left alone, far from the others, hangs on a branch net
+# at the end of a long wire with a slow edge. It gets a leaf buffer of its own beside it.
+set lone 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set branches 0
+    foreach load [[$clock getNet] getITerms] {
+        if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} {
+            incr branches
+        }
+    }
+    if {$branches} {
+        lassign [$clock getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins [get_pins [$inst getName]/CLK] \
+            -buffer_name clkbuf_lone_$lone -net_name clknet_lone_$lone \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr lone
+    }
+}
+puts "$lone registers on branch nets got a leaf buffer"
+
+# Each sram gets a clock buffer of its own beside its clock pin, fed from the tree two levels
+# above the leaf buffer nearest to that pin. The sram is then clocked a little ahead of the
+# registers around it, which saves hold buffers on its inputs, where it asks 50 ps of hold.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_clk_smp* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    set distance 1e30
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set here [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set nearest $leaf
+        }
+    }
+    set driver $nearest
+    foreach level {1 2} {
+        set net [[$driver findITerm A] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            error "the clock tree above [$nearest getName] has no buffer at level $level"
+        }
+    }
+    $pin connect $net
+    set index [lsearch $srams $sram]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_$vt -load_pins [get_pins [$sram getName]/clk] \
+        -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# In scan shift one tester clock drives both clock pins, and the crossings between the two
+# domains, which have no hold relation in functional mode, then miss hold by the difference
+# in insertion delay. A chain of buffers ahead of the clk_fab tree brings it to the clk_smp
+# tree's mean arrival at ss.
+proc mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set total [expr {$total + [dict get $corners ss]}]
+        incr count
+    }
+    return [sta::time_sta_ui [expr {$total / $count}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set root [lindex [get_pins -of_objects [get_nets clk_fab] -filter "direction == input"] 0]
+set box [[$block findInst [get_full_name [get_cells -of_objects $root]]] getBBox]
+set x [$box xMin]
+set y [$box yMin]
+set gap [expr {[mean_arrival clk_smp] - [mean_arrival clk_fab]}]
+set stage 0
+while {$gap > 15 && $stage < 20} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins $root -buffer_name clkdelay_fab_$stage \
+        -net_name clknet_delay_fab_$stage -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival clk_smp] - [mean_arrival clk_fab]}]
+    incr stage
+}
+puts [format "clk_fab delayed by %d buffers, %.1f ps short of clk_smp at ss" $stage $gap]
+
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $::env(BUILD_DIR)/4_1_cts.odb

@@ -1,0 +1,35 @@
+source flow/kit.tcl
+read_db $::env(BUILD_DIR)/4_cts.odb
+read_corners
+kit_settings
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# global route
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set congestion $::env(BUILD_DIR)/reports/5_1_congestion.rpt
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
+
+# repair with global route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -global_routing
+source flow/report.tcl
+write_db $::env(BUILD_DIR)/5_1_grt.odb
+
+# Detailed routing takes over an hour, so it starts only from a setup slack that it can
+# be expected to recover. The global router itself stops on overflow.
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst < $::env(ROUTE_SETUP_LIMIT)} {
+    error "setup slack of $worst ps at global route is below $::env(ROUTE_SETUP_LIMIT) ps"
+}
