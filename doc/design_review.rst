@@ -26,8 +26,8 @@ same plan, and each of them held for the plan as it was.
        reset.
      - bench run ``sample_reset`` (every gated register read back at its
        reset value after a sample reset in mid-frame); the four-state
-       simulation; sign-off's gate-level simulation from random starts (not
-       yet run on the final netlist)
+       simulation; sign-off's gate-level simulation from random starts on
+       both netlists (run 07)
    * - R2
      - On the user pattern, word 0 was fetched only in ARMED, so a frame
        sync during RUNNING, or one on the same edge as the arm write, gave
@@ -107,7 +107,8 @@ same plan, and each of them held for the plan as it was.
      - bench run ``scan``: every SRAM word read back unchanged after
        ``scan_en`` pulses with the reset held. In RTL no chain loads the
        write-enable flop, so the case itself shows only on the scan
-       netlist, which has not been simulated with it yet
+       netlist; the scan shift run of run 07 shifts that netlist but does
+       not read the SRAMs back afterwards
    * - R11
      - The sizing parameter was set from the synthesized count, which misses
        the clock tree and hold buffers by about 20%.

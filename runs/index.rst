@@ -69,3 +69,23 @@ Area is the standard-cell area of the netlist over the core of the L.
      - not routed
      - 52,218
      - not recorded
+   * - :doc:`06_first_signoff`
+     - 0c2178c
+     - sign-off
+     - -10.1
+     - -10.1
+     - -11.7
+     - 0
+     - 0
+     - 52,218
+     - not recorded
+   * - :doc:`07_frozen_rtl_signoff`
+     - e63d4e5 (RTL)
+     - sign-off
+     - +11.2
+     - 0
+     - -0.6 (shift)
+     - 0
+     - 0
+     - 52,753
+     - 8,029

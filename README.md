@@ -12,31 +12,38 @@ block is hardened in ASAP7 at SS, 0.63 V, 100 C, as one flat level on an
 L-shaped outline whose cut-out north-east corner holds the DAC's retiming
 block.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/final.png)
 
-The picture is the placed design of run 02 (commit da1dd85): the pattern
-SRAM in the north-west, the five table SRAMs in two columns around the
-crosstalk channel, the lanes along the notch's inner edges, and the
+The picture is the routed design of run 07 (RTL of commit e63d4e5): the
+pattern SRAM in the north-west, the five table SRAMs in two columns around
+the crosstalk channel, the lanes along the notch's inner edges, and the
 sample-bus pins on those edges.
 
 ## Targets and results
 
+Figures from the whole sign-off run of run 07 unless the row says
+otherwise. The design is one flat level, so the sign-off command's own
+timing is the flat timing.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples per cycle | 32 | 32 | bench `workload`, dee936f |
-| Latency, frame sync to first sample | 13 cycles at most | 10 | bench `workload`, dee936f |
-| Bench, bit-exact against the model | 10 runs pass | 10 pass | `signoff --only bench`, 0c2178c |
-| Line and branch coverage | 90% | 100%, 100% | `signoff --only coverage`, 0c2178c |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff --only mutants`, 0c2178c |
-| Placed cells | about 47,000 | 47,248 | run 02, da1dd85 |
-| Utilization over the L | 50% at the start | 50.2% | run 02, da1dd85 |
-| Setup at SS, 1.0 GHz, after placement | met | +64.2 ps (ideal clocks) | run 02, da1dd85 |
-| Hold at FF, after placement | met | +0.2 ps (ideal clocks) | run 02, da1dd85 |
-| SLVT share of cells | 32% at most | 18.1% (placed) | run 02, da1dd85 |
-| RVT share of cells | 35% at least | 58.3% (placed) | run 02, da1dd85 |
-| Scan chains | 32, within 5% | not built yet | |
-| Setup and hold, both modes, every corner, after routing | met | not run yet | |
-| Static IR drop per rail | 3% | not run yet | |
+| Samples per cycle | 32 | 32 | bench `workload`, e63d4e5 |
+| Latency, frame sync to first sample | 13 cycles at most | 10 | bench `workload`, e63d4e5 |
+| Bench, bit-exact against the model | 10 runs pass | 10 pass, also on both netlists | run 07 |
+| Line and branch coverage | 90% | 100%, 100% | run 07 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | run 07 |
+| Placed cells | about 47,000 | 52,753 after the tree and repair (48,958 at placement) | run 07 |
+| Utilization over the L | 50% at the start | 49.9% synthesized | run 07 |
+| Setup, `func`, SS, 1.0 GHz | met | +11.2 ps | run 07 |
+| Hold, `func`, FF | met | +1.4 ps | run 07 |
+| Hold, `shift`, FF | met | -0.6 ps on 2 endpoints (open) | run 07 |
+| Clock-pin slew at TT | 60 ps | 112 ps on one pin (open) | run 07 |
+| Data slew | 320 ps | 329 ps on four pins (open) | run 07 |
+| SLVT share of cells, routed | 32% at most | 16.8% | run 07 |
+| RVT share of cells, routed | 35% at least | 57.2% | run 07 |
+| Scan chains | 32, within 5% | 32 of 272 or 273 flops, 0.37% | run 07 |
+| Static IR drop, worst rail | 3% | 2.89% | run 07 |
+| DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 07 |
 
 ## RTL freeze
 
@@ -50,14 +57,19 @@ netlist (6,853 um2 of cells, 8,483 um2 of macros) is a die of 215.136 by
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL, the
-testbench with coverage and mutants, the constraints of both modes, and the
-flow through placement on the designed L floorplan with timing met at SS
-before the clock tree.
+Closed: the specification, the reference model, the full-size RTL (frozen),
+the testbench with coverage and mutants, the constraints of both modes, scan
+insertion, the clock trees, routing, GDS, the hand-off views, and a whole
+sign-off run on the frozen RTL (run 07), in which 24 checks pass, IR drop,
+DRC and LVS among them.
 
-Open: scan insertion, the clock trees, routing, GDS and the whole sign-off
-run, leakage recovery, and the hand-off views. The design is not signed
-off.
+Open, each in `signoff/pending` with its figure: the `rtl` proof (249
+registers whose next state differs from the RTL, though equivalence with
+the synthesized netlist and gate-level simulation pass), hold in `shift` at
+FF (-0.6 ps), one clock pin's slew, four data pins' slew, and the run
+record (`runs/signoff.csv`). Leakage recovery is not done yet. One mutant
+survives: it reads the pattern SRAM during PRBS frames, which no port
+shows. The design is not signed off.
 
 ## Use
 
@@ -69,9 +81,15 @@ It regenerates the bench cases from the model and compares them, runs
 `signoff run signoff/seg_channel.toml --only lock,design,bench,coverage,mutants`,
 the four-state simulation, the flow through global placement, the early
 sign-off on the placed database, and the floorplan check. Other targets:
-`make synth`, `make floorplan`, `make place`, `make bench`, `make cases`.
-Stages write to `build/seg_channel/` and rerun only when the content of their
-inputs changes.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make final` (database, DEF, netlist, SPEF, GDS), `make views` (the hand-off
+views under `build/seg_channel/views/`), `make signoff` (everything to GDS,
+the whole sign-off run and the project's own checks: scan shift through all
+32 chains, the four-state run, the routed Vt shares and utilization over the
+L), `make bench` and `make cases`. Stages write to `build/seg_channel/` and
+rerun only when the content of their inputs changes. From a clean checkout
+`make signoff` takes about an hour on 8 threads, most of it in detailed
+routing.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
@@ -87,8 +105,8 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `sim/` | simulation model of the `fakeram7_64x256` macro |
 | `model/` | bit-exact Python reference model |
 | `tb/` | self-checking testbench and the four-state bench |
-| `tests/` | generated bench cases with their generator, own check scripts |
+| `tests/` | generated bench cases with their generator, own check scripts (four-state, scan shift) |
 | `constraints/` | one SDC for each mode |
-| `flow/` | synthesis, floorplan, grid and placement stages, CI steps |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS and view stages, CI and sign-off steps |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs and their records |
