@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # timing repair, setup at ss and hold at ff
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -13,7 +13,7 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion -verb
 
 # repair with global route parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental

@@ -45,6 +45,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Unpacked register arrays are mapped to flops here, word by word, and kept. Left to synth,
+# the memory passes widen them into one word, so the flops lose their RTL names, and the
+# keep of the RTL's register copies (such as the jitter delay for each half lane group) is lost.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+setattr -set keep 1 {c:$memory*}
+
 # generic synthesis
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -flatten -noabc -extra-map $kogge_stone

@@ -118,3 +118,29 @@ The project's own checks on the same build:
 The utilization of 54.2% counts the final cells, taps and buffers over the
 core of the L; sign-off's ``utilisation_pct`` of 44.9% is taken over the
 bounding rectangle.
+
+Causes and the fixes now in the flow
+------------------------------------
+
+Each miss was read back to its cause, and the flow at the commit after this
+record carries the fix. No run with all of them has completed yet, so none
+of them is measured here.
+
+- ``rtl``: Yosys's memory passes merged each unpacked register array
+  (``u_jitter.partial_q``, the jitter-delay copies) into one wide word, so
+  the flops lost their RTL names and the proof could not pair them, and the
+  copies of the jitter delay for each half lane group were merged into one,
+  because ``read_slang`` drops the RTL's ``keep`` on their ``always_ff``.
+  Synthesis now maps such arrays to flops word by word before ``synth`` and
+  keeps them. ``signoff --only rtl,equiv`` on a netlist synthesized that way
+  passed both checks.
+- Clock-pin slew: a register left on a branch net of the tree gets a leaf
+  buffer of its own.
+- Hold in ``shift``: the hold margin of the repairs goes from 10 to 15 ps,
+  since in shift the AHB inputs count from the ``clk_scan`` mean over both
+  trees.
+- Data slew: the slew and capacitance margins of ``repair_design`` go from
+  10% to 20%.
+- IR drop, 2.89% of 3%: M8 and M9 straps at a pitch of 10.8 um instead of
+  21.6 um, and the feed points of each bump on every strap of its rail under
+  the pad.

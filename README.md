@@ -66,8 +66,10 @@ DRC and LVS among them.
 Open, each in `signoff/pending` with its figure: the `rtl` proof (249
 registers whose next state differs from the RTL, though equivalence with
 the synthesized netlist and gate-level simulation pass), hold in `shift` at
-FF (-0.6 ps), one clock pin's slew, four data pins' slew, and the run
-record (`runs/signoff.csv`). Leakage recovery is not done yet. One mutant
+FF (-0.6 ps), one clock pin's slew and four data pins' slew. The flow now
+carries a fix for each (run 07 gives the causes), but no run with them has
+completed, so the committed flow is one step ahead of the figures above.
+Leakage recovery is not done yet. One mutant
 survives: it reads the pattern SRAM during PRBS frames, which no port
 shows. The design is not signed off.
 
