@@ -5,25 +5,7 @@ build=${BUILD_DIR:-build/seg_channel}
 out=${SIGNOFF_OUT:-build/signoff/seg_channel}
 logs=$out.logs
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "=== $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "=== $name FAILED in $((SECONDS - start)) s"
-  fi
-  tail -n 12 "$logs/$name.log"
-}
+source flow/steps.sh
 
 # scan_shift.sh is required once the stitch step is part of the flow
 scan_shift() {
@@ -42,6 +24,4 @@ step scan_shift scan_shift
 step vt_shares openroad -python -exit flow/vt_shares.py "$build/6_final.odb"
 step utilization openroad -python -exit flow/check_floorplan.py "$build/6_final.odb"
 
-[ -z "$failures" ] || echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
