@@ -22,7 +22,33 @@ set buffers [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt]
 # The tree builder sizes its own leaf clusters, which gave 72 ps of skew at ss against 105 ps with
 # 24 sinks within 30 um. Dummy loads are left out, since asking for them stopped it with CTS-0118.
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_$vt -sink_clustering_enable \
-    -repair_clock_nets -dont_use_dummy_load
+    -dont_use_dummy_load
+
+# Wires over 60 um get a buffer. The level registers feed all four lane groups and spread over
+# 90 um on one leaf, whose edge reached 75 ps at tt against the 60 ps that sign-off allows.
+repair_clock_nets -max_wire_length 60
+
+# Each clock gate drives its bank through a buffer at the bank's centre. Hung straight on the
+# ICGx1, the gated registers were the earliest of the tree (284 ps at ss against a 349 ps mean).
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            lassign [$load getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_$vt -load_pins $loads -buffer_name clkbuf_gate_$gates \
+        -net_name clknet_gate_$gates -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+    incr gates
+}
 
 # A register that the tree builder left alone, far from the others, hangs on a branch net
 # at the end of a long wire with a slow edge. It gets a leaf buffer of its own beside it.
@@ -46,8 +72,8 @@ foreach inst [$block getInsts] {
 }
 puts "$lone registers on branch nets got a leaf buffer"
 
-# Each sram gets a clock buffer of its own beside its clock pin, fed from the tree two levels
-# above the leaf buffer nearest to that pin. The sram is then clocked a little ahead of the
+# Each sram gets a clock buffer of its own beside its clock pin, fed from the tree three levels
+# above the leaf buffer nearest to that pin. The sram is then clocked 10 to 45 ps ahead of the
 # registers around it, which saves hold buffers on its inputs, where it asks 50 ps of hold.
 set leaves {}
 foreach inst [$block getInsts] {
@@ -69,7 +95,7 @@ foreach sram $srams {
         }
     }
     set driver $nearest
-    foreach level {1 2} {
+    foreach level {1 2 3} {
         set net [[$driver findITerm A] getNet]
         set driver [[$net getFirstOutput] getInst]
         if {![string match BUF* [[$driver getMaster] getName]]} {
@@ -103,13 +129,18 @@ set root [lindex [get_pins -of_objects [get_nets clk_fab] -filter "direction == 
 set box [[$block findInst [get_full_name [get_cells -of_objects $root]]] getBBox]
 set x [$box xMin]
 set y [$box yMin]
+# The chain stops one buffer short rather than overshoot, since a clk_fab tree later than the
+# mean costs hold in shift on the AHB inputs, which count from the mean over both trees.
 set gap [expr {[mean_arrival clk_smp] - [mean_arrival clk_fab]}]
+set step 30.0
 set stage 0
-while {$gap > 15 && $stage < 20} {
+while {$gap > $step && $stage < 20} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins $root -buffer_name clkdelay_fab_$stage \
         -net_name clknet_delay_fab_$stage -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     estimate_parasitics -placement
+    set before $gap
     set gap [expr {[mean_arrival clk_smp] - [mean_arrival clk_fab]}]
+    set step [expr {$before - $gap}]
     incr stage
 }
 puts [format "clk_fab delayed by %d buffers, %.1f ps short of clk_smp at ss" $stage $gap]

@@ -16,7 +16,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# reports and views
+# reports
 estimate_parasitics -placement
 source flow/report.tcl
 write_db $::env(BUILD_DIR)/4_cts.odb

@@ -1,4 +1,3 @@
-source flow/kit.tcl
 read_db $::env(BUILD_DIR)/5_1_grt.odb
 set_thread_count $::env(THREADS)
 

@@ -2,8 +2,6 @@ source flow/kit.tcl
 read_db $::env(BUILD_DIR)/5_route.odb
 read_corners
 kit_settings
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # database, DEF and netlist before extraction, which drops the router's patches
 global_connect
@@ -26,4 +24,6 @@ write_spef $::env(BUILD_DIR)/6_final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 source flow/report.tcl
