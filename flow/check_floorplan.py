@@ -5,7 +5,8 @@ import sys
 import odb
 import openroad
 
-TARGET_UTILIZATION = 50.0
+import outline
+
 PLACED_UTILIZATION = (48.0, 60.0)
 TOP_SIGNAL_LAYER = 7
 ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
@@ -36,10 +37,11 @@ width, height = xs[2], ys[2]
 notch_x, notch_y = xs[1], ys[1]
 if (width, height) in die or (notch_x, notch_y) not in die:
     fail("the cut corner of the L is not the north-east one")
-if abs((width - notch_x) - width / 3) > 1 or abs((height - notch_y) - height / 2) > 1:
-    fail(f"notch {width - notch_x:.1f} by {height - notch_y:.1f} um is not W/3 by H/2")
-if abs(width / height - 210 / 172) > 0.1:
-    fail(f"aspect {width / height:.2f} is not near 210 by 172")
+fixed = {"width": (width, outline.WIDTH), "height": (height, outline.HEIGHT),
+         "notch width": (width - notch_x, outline.NOTCH_WIDTH), "notch height": (height - notch_y, outline.NOTCH_HEIGHT)}
+for name, (found, frozen) in fixed.items():
+    if abs(found - frozen) > 0.5 / dbu:
+        fail(f"die {name} {found:.3f} um differs from the frozen {frozen:.3f} um")
 
 
 def in_notch(box):
@@ -72,9 +74,10 @@ print(f"outline {width:.3f} by {height:.3f} um, notch {width - notch_x:.3f} by {
       f"utilization {utilization:.1f}% of {core_area:.0f} um2")
 if not PLACED_UTILIZATION[0] <= utilization <= PLACED_UTILIZATION[1]:
     fail(f"utilization {utilization:.1f}% is outside {PLACED_UTILIZATION[0]}% to {PLACED_UTILIZATION[1]}%")
-setting = float(os.environ.get("UTILIZATION", "nan")) * 100
-if abs(setting - TARGET_UTILIZATION) > 0.01:
-    fail(f"the flow sizes the core for {setting}% instead of {TARGET_UTILIZATION}%")
+core_box = block.getCoreArea()
+margins = [microns(core_box.xMin()), microns(core_box.yMin()), width - microns(core_box.xMax()), height - microns(core_box.yMax())]
+if any(abs(margin - outline.CORE_MARGIN) > 0.5 / dbu for margin in margins):
+    fail(f"core margins {margins} differ from the frozen {outline.CORE_MARGIN} um")
 
 # macros: legal, never turned by 90 degrees, halos and keep-outs
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]

@@ -1,11 +1,11 @@
-import math
 import os
 
 import odb
 import openroad
 
+import outline
+
 build = os.environ["BUILD_DIR"]
-utilization = float(os.environ["UTILIZATION"])
 
 tech = openroad.Tech()
 design = openroad.Design(tech)
@@ -25,10 +25,6 @@ def to_dbu(microns):
     return int(round(microns * dbu))
 
 
-def snap(value, step):
-    return round(value / step) * step
-
-
 def area_of(master):
     return master.getWidth() * master.getHeight() / dbu**2
 
@@ -40,18 +36,11 @@ cell_area = sum(area_of(inst.getMaster()) for inst in instances if not inst.getM
 macro_area = sum(area_of(inst.getMaster()) for inst in macros)
 
 # outline
-# The core is the L drawn in by the margin m on every edge, so its area is
-# (W - 2m)(H - 2m) - WH/6, which is solved for H at the aspect of 210 by 172.
-aspect = 210 / 172
-margin = 1.08
-target = (cell_area + macro_area) / utilization
-a = aspect * 5 / 6
-b = -2 * margin * (aspect + 1)
-c = 4 * margin**2 - target
-height = snap((-b + math.sqrt(b * b - 4 * a * c)) / (2 * a), 1.08)
-width = snap(aspect * height, 0.648)
-notch_x = width * 2 / 3
-notch_y = height / 2
+width = outline.WIDTH
+height = outline.HEIGHT
+margin = outline.CORE_MARGIN
+notch_x = width - outline.NOTCH_WIDTH
+notch_y = height - outline.NOTCH_HEIGHT
 die = [(0, 0), (width, 0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0, height)]
 core = [(margin, margin), (width - margin, margin), (width - margin, notch_y - margin),
         (notch_x - margin, notch_y - margin), (notch_x - margin, height - margin), (margin, height - margin)]
@@ -68,7 +57,7 @@ tcl(f"source {os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
 print(f"outline: W {width:.3f} um, H {height:.3f} um, notch {width - notch_x:.3f} by {height - notch_y:.3f} um")
 print(f"area: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core of the L {core_area:.0f} um2, "
       f"die of the L {width * height - (width - notch_x) * (height - notch_y):.0f} um2")
-print(f"utilization: {100 * (cell_area + macro_area) / core_area:.1f}%")
+print(f"utilization at the floorplan: {100 * (cell_area + macro_area) / core_area:.1f}%")
 
 # macros
 halo = 2.0

@@ -14,15 +14,14 @@ PYTHON_EXE ?= python3
 VT_LIST ?= LVT RVT SLVT
 MACROS = fakeram7_64x256 fakeram_256x64
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-UTILIZATION ?= 0.50
 PLACE_DENSITY ?= 0.60
 SETUP_MARGIN ?= 20
-HOLD_MARGIN ?= 15
+HOLD_MARGIN ?= 10
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
 ROUTE_SETUP_LIMIT ?= -20
 
-export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS UTILIZATION PLACE_DENSITY
+export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS PLACE_DENSITY
 export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_LIMIT
 
 STAGE = flow/stage.sh
@@ -42,9 +41,9 @@ synth:
 	  $(RTL_FILELIST) $(RTL_FILES) flow/synth.tcl flow/synth_odb.tcl flow/kit.tcl $(SDC_FILE)
 
 floorplan: synth
-	@STAGE_SETTINGS="UTILIZATION" $(STAGE) $(BUILD_DIR)/2_floorplan.odb \
+	@$(STAGE) $(BUILD_DIR)/2_floorplan.odb \
 	  "$(OPENROAD) -python -exit flow/floorplan.py 2>&1 | tee $(BUILD_DIR)/2_floorplan.log && $(OPENROAD) -python -exit flow/scan_swap.py $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.odb 2>&1 | tee -a $(BUILD_DIR)/2_floorplan.log" \
-	  $(BUILD_DIR)/1_synth.odb flow/floorplan.py flow/pdn.tcl flow/scan_swap.py
+	  $(BUILD_DIR)/1_synth.odb flow/floorplan.py flow/outline.py flow/pdn.tcl flow/scan_swap.py
 
 global-place: floorplan
 	@STAGE_SETTINGS="PLACE_DENSITY" $(STAGE) $(BUILD_DIR)/3_1_global_place.odb \
