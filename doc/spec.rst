@@ -369,10 +369,34 @@ hand-off LEF and GDS carry the same L. Utilization is the standard-cell and
 macro area of the synthesized netlist over the core area of the L. At the
 planned 50%, with about 6,500 um2 of cells and 8,480 um2 of macros, the L
 holds about 30,000 um2, near 210 by 172 um with a 70 by 86 um notch. The
-outline is fixed at RTL freeze from the measured netlist: 6,853 um2 of cells
-and 8,483 um2 of macros give a die of 215.136 by 176.040 um with a notch of
-71.712 by 88.020 um, a die area of 31,560 um2 and a core area of 30,720 um2
-over the L, so the synthesized netlist fills 49.9% of it.
+outline was derived once, at RTL freeze, from the frozen netlist and 50%
+starting utilization. The core is the L drawn in by a margin ``m`` of 1.08 um
+on every edge, so its area is ``(W - 2m)(H - 2m) - WH/6``. Setting that area
+to twice the netlist's 6,853 um2 of cells and 8,483 um2 of macros and keeping
+the aspect of 210 by 172 gives ``H`` = 176.040 um (a multiple of the 1.08 um
+row pair) and ``W`` = 215.136 um (a multiple of the 0.648 um column pitch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 215.136 by 176.040 um, 37,873 um2 bounding box
+   * - Notch
+     - 71.712 by 88.020 um, north-east corner
+   * - Core margin
+     - 1.08 um on every edge
+   * - Die area of the L
+     - 31,560 um2
+   * - Core area of the L
+     - 30,720 um2
+   * - Synthesized netlist over the core
+     - 49.9%
+
+These figures are constants of the floorplan, and the floorplan check holds
+every placed and routed database to them. No later netlist change moves the
+outline.
 
 .. list-table::
    :header-rows: 1

@@ -89,3 +89,23 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      - 52,753
      - 8,029
+   * - :doc:`08_gate_buffers`
+     - ec9f2c6 and c3f43fc's edits
+     - sign-off
+     - +29.2
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 52,142
+     - 8,078
+   * - :doc:`09_port_budget_reference`
+     - ec9f2c6 and c3f43fc's edits
+     - sign-off
+     - +16.1
+     - 0
+     - -1.1
+     - 0
+     - 0
+     - 52,093
+     - 8,074
