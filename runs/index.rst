@@ -109,3 +109,13 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      - 52,093
      - 8,074
+   * - :doc:`10_closing_run`
+     - b690d0c
+     - sign-off
+     - +16.9
+     - 0
+     - +1.5 (flow)
+     - 0
+     - 0
+     - 52,091
+     - see record
