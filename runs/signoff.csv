@@ -3,16 +3,16 @@ seg_channel,bench_latency_cycles,10
 seg_channel,bench_samples_per_cycle,32
 seg_channel,bench_workload_end_ns,22585
 seg_channel,bench_workload_start_ns,18488
-seg_channel,cell_area_um2,8028.61
+seg_channel,cell_area_um2,8074.33
 seg_channel,core_area_um2,37032.3
 seg_channel,die_area_um2,37872.5
 seg_channel,excepted_endpoints,200
 seg_channel,exceptions,10
-seg_channel,hold_slack_ns,-0.000625
+seg_channel,hold_slack_ns,0.001504
 seg_channel,max_delays_ns,1
 seg_channel,period_ns,1
-seg_channel,power_mw,66.2374
-seg_channel,setup_slack_ns,0.011223
-seg_channel,synth_cells,48198
-seg_channel,timed_endpoints,38422
-seg_channel,wire_length_um,452575
+seg_channel,power_mw,66.3863
+seg_channel,setup_slack_ns,0.016857
+seg_channel,synth_cells,47776
+seg_channel,timed_endpoints,38758
+seg_channel,wire_length_um,460100
