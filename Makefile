@@ -3,6 +3,9 @@
 # implementation flow
 include flow/flow.mk
 
+# leakage recovery on the routed database
+include eco/eco.mk
+
 # verification
 .PHONY: ci bench cases four-state
 

@@ -436,3 +436,107 @@ needs it. Leakage recovery is a scripted ECO on the routed database that
 swaps cells between Vt flavours of the same footprint, with no placement or
 routing change, until SLVT is at most 32% and RVT at least 35% of the cells,
 with setup and hold still met in both modes at every corner.
+
+A swap only goes to a higher threshold voltage (SLVT to RVT or LVT, LVT to
+RVT) through ``dbInst swapMaster``, so every cell keeps its place and every
+wire its shape, and the extracted parasitics do not change. The ECO runs
+``make recover`` on ``6_final.odb`` and writes ``7_recovered.odb``, DEF,
+netlist, SPEF and GDS beside it. Its sign-off configuration is
+``signoff/seg_channel_recovered.toml``, which freezes ports, pins, outline,
+placement, clock tree, logic and every routing and via layer against
+``6_final.odb``.
+
+Margins
+~~~~~~~
+
+The ECO times both modes itself, so its margins cover the gap between the
+flow's own final timing and sign-off's. The four routed builds that have a
+whole sign-off run give that gap (flow figure from ``6_final.txt``,
+sign-off figure from its report, both in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup, flow
+     - Setup, sign-off ``func`` SS
+     - Hold, flow
+     - Hold, sign-off ``func`` FF
+     - Hold, sign-off ``shift`` FF
+   * - run1 (record 06)
+     - -10.1
+     - -10.1
+     - -11.7
+     - -11.7
+     - -160.0
+   * - run2 (record 07)
+     - +11.2
+     - +11.2
+     - +3.0
+     - +1.4
+     - -0.6
+   * - run5
+     - +29.2
+     - +29.2
+     - -0.8
+     - -0.8
+     - -0.8
+   * - run6
+     - +16.1
+     - +16.1
+     - +2.8
+     - -1.1
+     - -1.1
+
+Setup agrees within the 0.1 ps of the flow report's rounding. Hold was
+optimistic by up to 3.9 ps (run6), always at a port path, because the
+register that port budgets count from is chosen with several corners loaded
+in the flow and with one corner in each sign-off session. The -160 ps of
+run1 in ``shift`` predates hold repair of the shift paths and is left out.
+The ECO's sessions also load several corners, so the same gap applies to
+them, and on run6 they read -1.2 ps where sign-off read -1.1 ps. Both
+margins are therefore the largest gap rounded up, 5 ps:
+
+- every setup and hold slack at SS, TT and FF stays at 5 ps or more;
+- an endpoint that the closed database left under 5 ps must not lose more
+  than 0.01 ps;
+- no pin gains a slew or capacitance violation.
+
+Order of swaps
+~~~~~~~~~~~~~~
+
+The ECO works in rounds of 2,000 cells. At the start of each round both
+modes are timed at SS, TT and FF with the extracted parasitics. Every
+candidate gets the worst setup slack through it over both modes and an
+estimate of the slack that a swap spends, which is its own delay at SS times
+the ratio of the two flavours' mean delay tables, less one. RVT is taken
+where the slack less that estimate still meets the setup margin, otherwise
+LVT. Candidates are ranked by the TT leakage saved (the Liberty mean over
+states) per ps spent, and the best 2,000 are swapped.
+
+Both modes are then timed again. For each path or pin that breaks a margin,
+every cell of the round that shares a net with a cell of that path is
+swapped back and left alone for the rest of the ECO, and timing is checked
+once more until no margin is broken. The rounds end when no candidate has
+the slack for a swap.
+
+These cells are never swapped:
+
+- clock-tree cells, which are the cells with an output on a clock network
+  (buffers and clock gates);
+- the lockup latch ``scan_lockup_*``;
+- every cell that shares a net with the register that a port budget counts
+  from (``at_mean_arrival``), because a lighter leaf net there moves every
+  port budget of that clock at once.
+
+Registers are swapped like any other cell. RVT ``SDFHx1`` loads its clock
+pin with 0.48 fF against 0.49 fF in LVT, so a leaf net of swapped registers
+only gets faster edges, and the timing after each round includes the change
+of clock arrival.
+
+The interpolation multiply and the crosstalk sum have the least setup slack
+at SS, and the ECO stops there. Most cells that were sent back sat on paths
+into the lanes (``gen_group[*]``), the jitter delay (``u_jitter``), the
+register bank's read data (``u_regbank``) and the crosstalk sum
+(``u_xtalk_sum``), and the endpoints left within 30 ps of setup are in the
+same units. Run record 12 lists the paths.

@@ -1,0 +1,16 @@
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+ECO_BATCH ?= 2000
+ECO_THREADS ?= 3
+
+ECO_SDC_FILES = $(SDC_FILE) constraints/$(DESIGN).shift.sdc
+
+.PHONY: recover
+
+recover: final
+	@STAGE=7_recovered STAGE_SETTINGS="ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_BATCH ECO_THREADS" $(STAGE) $(BUILD_DIR)/7_recovered.odb \
+	  "python3 eco/recover.py --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN) --batch $(ECO_BATCH) --threads $(ECO_THREADS) --func-sdc $(SDC_FILE) --shift-sdc constraints/$(DESIGN).shift.sdc && THREADS=$(ECO_THREADS) $(OPENROAD_RUN) -log $(BUILD_DIR)/7_recovered.log eco/write.tcl" \
+	  $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef eco/recover.py eco/session.tcl eco/write.tcl flow/kit.tcl flow/report.tcl $(ECO_SDC_FILES)
+	@$(STAGE) $(BUILD_DIR)/7_recovered.gds \
+	  "$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/7_recovered.def $(BUILD_DIR)/7_recovered.gds && $(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/7_recovered.def $(BUILD_DIR)/7_recovered.png" \
+	  $(BUILD_DIR)/7_recovered.def flow/stream.py flow/layout_image.py
