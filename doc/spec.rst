@@ -359,6 +359,107 @@ ports stand in the RTL, with ``scan_out`` tied low, and are rewired by scan
 insertion. ``smp_rst_n`` is held low while ``scan_en`` falls, so that the
 end of shift writes no SRAM.
 
+Verification
+------------
+
+The testbench drives and reads only the ports. It compares every output
+cycle with the reference model through case files that the model writes,
+checks every bus response against the register map, and measures the
+samples per cycle and the latency in its workload run. Sign-off runs it on
+the RTL and on both netlists, and draws its mutants from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``workload``
+     - one PRBS31 frame of 4,096 cycles, which also gives the activity for
+       power
+   * - ``sources``
+     - PRBS7, PRBS15 and PRBS31 with random and zero seeds, frame syncs on
+       consecutive edges, and a stop among frame syncs
+   * - ``pattern``
+     - user patterns of 1 to 130 bits and of 16,384 bits, frames restarted
+       while RUNNING
+   * - ``switch``
+     - register writes while RUNNING at six phases of ``clk_fab``
+   * - ``delay``
+     - delay clamping on both sides, saturation, inverted levels and
+       crosstalk alone
+   * - ``errors``
+     - refused transfers in STOPPED, ARMED and RUNNING, field masks, IDLE
+       and BUSY transfers, and a held ``ahb_hready``
+   * - ``sram``
+     - address-walking words in all six SRAMs, reads right after a commit,
+       and slices staged in any order
+   * - ``scan``
+     - shift with the resets held and released, and SRAM commits while
+       ``scan_en`` is high, with every SRAM word read back after each
+   * - ``sample_reset``
+     - sample resets in mid-frame, at each edge of the ERROR window and
+       while a write waits
+   * - ``fabric_reset``
+     - fabric resets in mid-traffic and transfers right after the release
+
+Writes while running
+~~~~~~~~~~~~~~~~~~~~
+
+The ``switch`` run writes ``TABLE_SET``, ``LEVELS``, ``JITTER``, every tap
+word, the ``P`` word, then ``JITTER`` and ``TABLE_SET`` again in its first
+frame, and ``TABLE_SET`` and ``LEVELS`` twice in each of five further
+frames. Every write changes every cycle of the model's output, so the
+testbench places each switch to one cycle. Counted back from the first new
+cycle by the edges that :doc:`interface` gives under Bus transfers, the
+register change must fall between the third and the second ``clk_fab``
+rising edge before the edge that registers the response. It must also lead
+the response by the same time for every write of one frame.
+
+Before each further frame, the low half of one ``clk_fab`` cycle is
+stretched, which is a legal waveform for an asynchronous clock, so that
+``clk_fab`` then rises 0.02, 0.25, 0.50, 0.75 or 0.98 ns after
+``clk_smp``. The first frame runs at 0.85 ns. The testbench measures
+the offset from the clock edges and fails when it differs. Coincident edges
+are left out, because a zero-delay simulation orders them arbitrarily.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/four_state.sh`` runs the RTL in Icarus from unknown flops with the
+shortest resets that this specification allows. ``ahb_hresetn`` is sampled
+low at one ``clk_fab`` edge. ``smp_rst_n`` is then pulsed low for 0.35 ns
+between clock edges of both domains, so that the internal sample reset is
+asserted at one ``clk_smp`` edge. This specification sets no minimum width
+for the port, and 0.35 ns is the minimum pulse width of the reset pin of the
+synchronizer flop (``DFFASRHQNx1``, 321 ps at SS and 320 ps input slew),
+rounded up. From the first edge of each reset, ``dac_data``,
+``dac_marker`` and ``scan_out`` must be 0 in every ``clk_smp`` cycle, and
+``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` 0 in every
+``clk_fab`` cycle. After 200 ``clk_smp`` cycles every register is read and
+must return its reset value with OKAY.
+
+The fabric reset comes first. Until it has acted ``req`` has no defined
+value, and a sample domain released before then can take it for a
+request, in hardware as well as in four-state simulation. At power-up
+``ahb_hresetn`` must therefore be sampled low before ``smp_rst_n`` rises.
+
+A reset held for many cycles shifts zeros through the sequencer's valid and
+marker chains, so only a reset of one edge shows whether they have their
+own reset. Run record 11 shows the check failing on a copy of the RTL
+without it.
+
+Mutants
+~~~~~~~
+
+One mutant of sign-off's draw survives. Survivor 99 holds the victim's SRAM
+source active from every frame start, so the victim reads the pattern SRAM
+during PRBS frames. The words fill a bit buffer that a PRBS source never
+selects, and the next frame start on the user pattern reloads that buffer,
+so no port shows the change in any cycle. This specification does not
+require the pattern SRAM to be idle during PRBS frames, and the testbench
+looks only at the ports, so the mutant stays a survivor. It would cost only
+SRAM read power.
+
 Floorplan
 ---------
 

@@ -1,15 +1,35 @@
 #!/bin/bash
-# short four-state simulation in icarus: no output unknown after reset
+# short four-state simulation in icarus after the shortest resets
 set -eu
 cd "$(dirname "$0")/.."
 out=${1:-build/four_state}
+patch_file=${2:-}
 mkdir -p "$out"
 tests/kit_models.sh "$out"
 
+fail() {
+  echo "FOUR-STATE FAIL: $1"
+  exit 1
+}
+
+# the rtl is simulated from a copy, to which a patch given as the second argument is applied
+rm -rf "$out/rtl"
+cp -r rtl "$out/rtl"
+if [ -n "$patch_file" ]; then
+  patch -s -p1 -d "$out" < "$patch_file" > "$out/patch.log" 2>&1 || { cat "$out/patch.log"; fail "$patch_file does not apply"; }
+  echo "rtl patched with $patch_file"
+fi
+
 iverilog -g2012 -o "$out/sim" -s seg_channel_reset_x_tb \
-  $(cat rtl/files.f) sim/fakeram7_64x256.sv \
+  $(sed "s|^rtl/|$out/rtl/|" rtl/files.f) sim/fakeram7_64x256.sv \
   "$out/fakeram_256x64.v" "$out/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$out/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-  tb/seg_channel_reset_x_tb.sv > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; exit 1; }
-vvp -n "$out/sim" > "$out/run.log" 2>&1 || true
-cat "$out/run.log" | grep -v "^VCD\|warning: ce_in" | tail -n 8
-grep -q "^FOUR-STATE PASS" "$out/run.log"
+  tb/seg_channel_reset_x_tb.sv > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; fail "compile"; }
+timeout 300 vvp -n "$out/sim" > "$out/run.log" 2>&1 || true
+grep -v "^VCD\|warning: ce_in\|\$finish called" "$out/run.log" | tail -n 12
+
+last=$(grep "^FOUR-STATE" "$out/run.log" | tail -n 1)
+case "$last" in
+  "FOUR-STATE PASS"*) ;;
+  "FOUR-STATE FAIL"*) exit 1 ;;
+  *) fail "the simulation ended without a verdict" ;;
+esac

@@ -211,8 +211,11 @@ def pattern():
     case.save()
 
 
-# the steps take about 590 cycles of the first frame
+# the steps take about 590 cycles of the first frame, and the four writes of each further
+# phase about 200
 SWITCH_CYCLES = 700
+SWITCH_PHASES = 5
+PHASE_CYCLES = 300
 
 
 # One tap of the word moves by 96 and the other three by at most 6, so that A and J change in
@@ -263,7 +266,28 @@ def switch():
                 sys.exit(f"switch: step {index} leaves cycle {cycle} unchanged")
 
     case.frame(steps, SWITCH_CYCLES)
-    case.frame(steps[-1], 150, last=True)
+
+    # Each further clk_fab phase gets a frame of its own, in which the table set goes out and
+    # back with a level write after each move, so that every phase sees writes that reach the
+    # samples nine and seven edges after their register changes. The last step returns to the
+    # first configuration, so that the next frame starts from it and all share one stored copy.
+    base = steps[-1]
+    out = base.copy(table_set=2)
+    levels = out.copy(level_hi=700, level_lo=-950)
+    back = levels.copy(table_set=1)
+    phase_steps = [base, out, levels, back, base]
+    for register, config in ((model.TABLE_SET, out), (model.LEVELS, levels), (model.TABLE_SET, back),
+                             (model.LEVELS, base)):
+        case.section(config.register_writes((register,)))
+
+    words = [model.frame(config, PHASE_CYCLES + MARGIN) for config in phase_steps]
+    for index in range(1, len(phase_steps)):
+        for cycle in range(PHASE_CYCLES + MARGIN):
+            if words[index][cycle] == words[index - 1][cycle]:
+                sys.exit(f"switch: phase step {index} leaves cycle {cycle} unchanged")
+
+    for phase in range(SWITCH_PHASES):
+        case.frame(phase_steps, PHASE_CYCLES, last=phase == SWITCH_PHASES - 1)
     case.save()
 
 
