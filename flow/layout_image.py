@@ -26,13 +26,13 @@ source = db.Layout()
 source.read(def_file, options)
 top = source.top_cell()
 
-# a plain drawing: outline, upper power straps, cells, macros and pins
+# a plain drawing: outline, upper power straps, cells by Vt flavour, macros and pins
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("layout")
 styles = {
-    "pins": ("#d03030", 0), "macros": ("#8c8c8c", 0), "cells": ("#3f7f4f", 0),
-    "power": ("#7fa0d8", 1), "outline": ("#000000", 1),
+    "pins": ("#202020", 0), "macros": ("#8c8c8c", 0), "R": ("#3f7f4f", 0), "L": ("#e0a020", 0),
+    "SL": ("#d03030", 0), "power": ("#7fa0d8", 1), "outline": ("#000000", 1),
 }
 layers = {name: picture.layer(index, 0, name) for index, name in enumerate(styles, 1)}
 
@@ -55,7 +55,7 @@ for instance in top.each_inst():
     if name in macros:
         canvas.shapes(layers["macros"]).insert(instance.bbox())
     elif "_ASAP7_75t_" in name and not name.startswith(("TAPCELL", "FILLER", "DECAP")):
-        canvas.shapes(layers["cells"]).insert(instance.bbox())
+        canvas.shapes(layers[name.rsplit("_", 1)[1]]).insert(instance.bbox())
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
