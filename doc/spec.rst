@@ -551,7 +551,7 @@ Margins
 ~~~~~~~
 
 The ECO times both modes itself, so its margins cover the gap between the
-flow's own final timing and sign-off's. The four routed builds that have a
+flow's own final timing and sign-off's. The five routed builds that have a
 whole sign-off run give that gap (flow figure from ``6_final.txt``,
 sign-off figure from its report, both in ps):
 
@@ -588,6 +588,12 @@ sign-off figure from its report, both in ps):
      - +2.8
      - -1.1
      - -1.1
+   * - run 10 (record 10)
+     - +16.9
+     - +16.9
+     - +1.5
+     - +1.5
+     - +1.8
 
 Setup agrees within the 0.1 ps of the flow report's rounding. Hold was
 optimistic by up to 3.9 ps (run6), always at a port path, because the
@@ -640,4 +646,4 @@ at SS, and the ECO stops there. Most cells that were sent back sat on paths
 into the lanes (``gen_group[*]``), the jitter delay (``u_jitter``), the
 register bank's read data (``u_regbank``) and the crosstalk sum
 (``u_xtalk_sum``), and the endpoints left within 30 ps of setup are in the
-same units. Run record 12 lists the paths.
+same units. Run records 12 and 13 list the paths.

@@ -19,18 +19,6 @@ scan_shift() {
   tests/scan_shift.sh "$1"
 }
 
-# leakage at the slow corner with the workload's activity, which sign-off reports only at TT
-leakage_ss() {
-  local activity=$out/activity/activity.tcl
-  [[ -f $activity ]] || { echo "no activity file $activity from the sign-off run"; return 1; }
-  for database in 6_final 7_recovered; do
-    LEAKAGE_ODB=$build/$database.odb LEAKAGE_SPEF=$build/$database.spef LEAKAGE_CORNER=ss LEAKAGE_ACTIVITY=$activity \
-      openroad -no_init -no_splash -exit eco/leakage.tcl > "$logs/leakage_ss_$database.rpt" 2>&1 || return 1
-    grep -q "^Total" "$logs/leakage_ss_$database.rpt" || { echo "no power total for $database"; return 1; }
-    echo "$database: $(grep '^Total' "$logs/leakage_ss_$database.rpt")"
-  done
-}
-
 step flow make final
 step recover make recover
 step views make views VIEW_SOURCE=7_recovered
@@ -43,6 +31,7 @@ step vt_shares openroad -python -exit flow/vt_shares.py "$build/6_final.odb"
 step vt_shares_recovered openroad -python -exit flow/vt_shares.py "$build/7_recovered.odb"
 step utilization openroad -python -exit flow/check_floorplan.py "$build/6_final.odb"
 step utilization_recovered openroad -python -exit flow/check_floorplan.py "$build/7_recovered.odb"
-step leakage_ss leakage_ss
+step leakage_ss make leakage-ss LEAKAGE_ACTIVITY="$out/activity/activity.tcl"
+step leakage_split python3 flow/leakage_split.py "$out/power/instances.tsv" "$recovered_out/power/instances.tsv"
 
 summary

@@ -119,3 +119,33 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      - 52,091
      - see record
+   * - :doc:`11_verification`
+     - 745bca4
+     - bench, coverage, mutants, four-state
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`12_leakage_recovery_trial`
+     - the ECO of 08ed7c4 on run6's database
+     - sign-off, recovered
+     - +5.1
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 52,093
+     - 8,074
+   * - :doc:`13_leakage_recovery`
+     - c398e9b, then 995628b's sign-off steps
+     - sign-off, frozen and recovered
+     - +5.1 (frozen +16.9)
+     - 0
+     - +1.7 (frozen +1.5)
+     - 0
+     - 0
+     - 52,091
+     - 8,074

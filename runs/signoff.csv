@@ -16,3 +16,20 @@ seg_channel,setup_slack_ns,0.016857
 seg_channel,synth_cells,47776
 seg_channel,timed_endpoints,38758
 seg_channel,wire_length_um,460100
+seg_channel_recovered,bench_latency_cycles,10
+seg_channel_recovered,bench_samples_per_cycle,32
+seg_channel_recovered,bench_workload_end_ns,22585
+seg_channel_recovered,bench_workload_start_ns,18488
+seg_channel_recovered,cell_area_um2,8074.33
+seg_channel_recovered,core_area_um2,37032.3
+seg_channel_recovered,die_area_um2,37872.5
+seg_channel_recovered,excepted_endpoints,200
+seg_channel_recovered,exceptions,10
+seg_channel_recovered,hold_slack_ns,0.001712
+seg_channel_recovered,max_delays_ns,1
+seg_channel_recovered,period_ns,1
+seg_channel_recovered,power_mw,65.8806
+seg_channel_recovered,setup_slack_ns,0.005076
+seg_channel_recovered,synth_cells,47776
+seg_channel_recovered,timed_endpoints,38758
+seg_channel_recovered,wire_length_um,460100

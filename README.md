@@ -10,41 +10,53 @@ from an independent PRBS31 aggressor through five distributed-arithmetic
 table SRAMs. A host programs it over AHB-Lite on a 250 MHz fabric clock. The
 block is hardened in ASAP7 at SS, 0.63 V, 100 C, as one flat level on an
 L-shaped outline whose cut-out north-east corner holds the DAC's retiming
-block.
+block. After sign-off a leakage-recovery ECO swaps every cell that has
+slack to spare to a higher threshold voltage of the same footprint, and the
+recovered design is the one handed to chip integration.
 
-![Routed layout](runs/final.png)
+![Recovered layout](runs/recovered.png)
 
-The picture is the routed design of run 10 (flow of commit b690d0c, RTL of
-commit e63d4e5): the pattern SRAM in the north-west, the five table SRAMs in
-two columns around the crosstalk channel, the lanes along the notch's inner
-edges, and the sample-bus pins on those edges.
+The recovered design of run 13, with standard cells coloured by threshold
+voltage (RVT green, LVT amber, SLVT red): the pattern SRAM in the north-west,
+the five table SRAMs in two columns around the crosstalk channel, the lanes
+along the notch's inner edges, and the sample-bus pins on those edges. The
+SLVT cells left are in the lanes, the jitter delay line and the crosstalk
+sum. `runs/final.png` shows the frozen design before recovery.
 
 ## Targets and results
 
-Figures from run 10: the committed flow of b690d0c from a clean build to GDS,
-then the whole sign-off run and the project's own checks. The design is one
-flat level, so the sign-off command's own timing is the flat timing. Paths
-into the SRAMs rest on their typical-only timing views and are estimates.
+Figures of the recovered design from run 13: the frozen design's stages of
+commit c398e9b rebuilt from a clean build folder, then `flow/signoff.sh` of
+commit 995628b on that folder (the leakage ECO, the views, both sign-off runs
+and the project's own checks). The frozen design's own figures equal run
+10's. The design is one flat level, so the sign-off command's own timing is
+the flat timing. Paths into the SRAMs and every SRAM power figure rest on
+their typical-only views and are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Recovered design | Run, commit |
 |---|---|---|---|
-| Samples per cycle | 32 | 32 | bench `workload`, e63d4e5 |
-| Latency, frame sync to first sample | 13 cycles at most | 10 | bench `workload`, e63d4e5 |
-| Bench, bit-exact against the model | 10 runs pass | 10 pass, also on both netlists | run 10 |
-| Line and branch coverage | 90% | 100%, 100% | run 10 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | run 10 |
-| Placed cells | about 47,000 | 52,091 after the tree and repair (48,761 at placement) | run 10 |
-| Die outline | 37,873 um2 bounding box at most | 215.136 by 176.040 um, notch 71.712 by 88.020 um | run 10 |
-| Utilization over the L | 50% at the start | 49.9% synthesized, 54.3% routed | run 10 |
-| Setup, `func`, SS, 1.0 GHz | met | +16.9 ps (+577.3 ps in `shift`) | run 10 |
-| Hold, `func`, FF | met | +1.5 ps | run 10 |
-| Hold, `shift`, FF | met | +1.8 ps | run 10 |
-| SLVT share of cells, routed | 32% at most | 13.8% | run 10 |
-| RVT share of cells, routed | 35% at least | 60.8% | run 10 |
-| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end | run 10 |
-| Static IR drop, worst rail | 3% | 1.52% | run 10 |
-| DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 10 |
-| Power, workload at TT | | 66.4 mW, of which 0.92 mW leakage (SRAMs from their Liberty, an estimate) | run 10 |
+| Samples per cycle | 32 | 32 | run 13, bench `workload` |
+| Latency, frame sync to first sample | 13 cycles at most | 10 | run 13, bench `workload` |
+| Bench, bit-exact against the model | 10 runs pass | 10 pass, on RTL and both netlists | run 13 |
+| Line and branch coverage | 90% | 100%, 100% | run 13 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% (survivor 99) | run 13 |
+| Placed cells | about 47,000 | 52,091 (48,761 at placement) | run 13 |
+| Die outline | 37,873 um2 bounding box at most | 215.136 by 176.040 um, notch 71.712 by 88.020 um | run 13 |
+| Utilization over the L | 50% at the start | 49.9% synthesized, 54.3% routed | run 13 |
+| Setup, `func`, SS, 1.0 GHz | met | +5.1 ps (frozen +16.9 ps) | run 13 |
+| Setup, `shift`, SS | met | +4,688 ps | run 13 |
+| Hold, `func`, FF | met | +1.7 ps (frozen +1.5 ps) | run 13 |
+| Hold, `shift`, FF | met | +1.7 ps (frozen +1.8 ps) | run 13 |
+| SLVT share of cells, routed | 32% at most | 2.9% (frozen 13.8%) | run 13 |
+| RVT share of cells, routed | 35% at least | 93.0% (frozen 60.8%) | run 13 |
+| Leakage at TT, workload | under the frozen design's 0.923 mW | 0.806 mW, of which 0.773 mW SRAMs | run 13 |
+| Leakage at SS | | 1.049 mW (frozen 1.799 mW), SRAMs as at TT | run 13 |
+| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on the recovered netlist | run 13 |
+| Static IR drop, VDD and VSS | 3% | 1.07%, 1.51% | run 13 |
+| DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 13 |
+| Power, workload at TT | | 65.88 mW (frozen 66.39 mW) | run 13 |
+
+Run 13 is recorded in `runs/13_leakage_recovery.rst`.
 
 ## RTL freeze
 
@@ -60,33 +72,31 @@ database to them.
 
 ## Status
 
-The design is signed off at commit b690d0c: run 10 gave SIGNOFF PASS for
-`seg_channel`, with 28 checks passed and none pending, and the project's own
-checks passed on its routed database (scan shift through all 32 chains, the
-four-state simulation, the routed Vt shares and the floorplan check with
-utilization over the L). `signoff/pending` is empty.
+Both designs are signed off in run 13. The frozen design gave SIGNOFF PASS
+for `seg_channel` (28 checks passed, none pending), as run 10 did on the
+same database. The recovered design passed every check of
+`seg_channel_recovered` but `record`, which had no rows for it yet, and a
+second run with `--record` gave SIGNOFF PASS and wrote them to
+`runs/signoff.csv`. The project's own checks passed on both databases: scan
+shift through all 32 chains, the four-state simulation at the shortest
+resets, the routed Vt shares and the floorplan check. `signoff/pending` is
+empty.
 
 Open:
 
-- Hold margin is thin. Hold at FF is +1.5 ps in `func` and +1.8 ps in
-  `shift`, against the 10 ps that the flow repaired to at global route.
-  Detailed routing took about 8 ps of it (runs/10_closing_run.rst).
-- Leakage recovery has not been run. The routed Vt mix already meets the
-  limits, but no leakage has been recovered, and there is no recovered
-  design, sign-off configuration for it, or release yet.
-- The hand-off views are those of `make views` (LEF, Liberty for each corner
-  in a session of its own, netlist, SPEF, SDC and GDS). Timing reports for
-  each corner and the generated pin tables of `doc/integration.rst` are not
-  done.
-- The four-state simulation holds the reset longer than the shortest that
-  the specification allows, so it cannot show a flop that the reset misses.
-  The table-set switch case runs at one phase of `clk_fab` against `clk_smp`.
+- Hold margin is thin. Hold at FF is +1.7 ps in both modes, at `scan_in[5]`,
+  against the 10 ps that the flow repaired to at global route. Detailed
+  routing took about 8 ps of it (runs/10_closing_run.rst), and the ECO keeps
+  it from getting worse but does not repair it.
+- Release 1.0 (`signoff run --release` on both configurations, the tag) is
+  not done yet.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
-  during PRBS frames, which no port shows.
+  during PRBS frames, which no port shows and the specification does not
+  forbid (specification, Verification).
 - The `clk_smp` tree was not redesigned for the L. The worst setup paths at
-  SS run from `u_regbank.cfg_jit_shift[1]_reg` into the jitter delay line
-  and from the table registers into the crosstalk sum.
-
+  SS run into the lanes' interpolation, the jitter delay line and the
+  crosstalk sum, and these also hold the SLVT cells that the ECO could not
+  swap.
 
 ## Use
 
@@ -99,14 +109,19 @@ It regenerates the bench cases from the model and compares them, runs
 the four-state simulation, the flow through global placement, the early
 sign-off on the placed database, and the floorplan check. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final` (database, DEF, netlist, SPEF, GDS), `make views` (the hand-off
-views under `build/seg_channel/views/`), `make signoff` (everything to GDS,
-the whole sign-off run and the project's own checks: scan shift through all
-32 chains, the four-state run, the routed Vt shares and utilization over the
-L), `make bench` and `make cases`. Stages write to `build/seg_channel/` and
-rerun only when the content of their inputs changes. From a clean checkout
-`make signoff` takes about an hour on 8 threads, most of it in detailed
-routing (run 10: 45 minutes to GDS, 11 minutes of sign-off).
+`make final` (the frozen design's database, DEF, netlist, SPEF and GDS),
+`make recover` (the leakage ECO on that database, which writes
+`7_recovered.*` beside it), `make views VIEW_SOURCE=7_recovered` (the
+hand-off views under `build/seg_channel/views/`), `make bench` and
+`make cases`. `make signoff` runs all of it from a clean checkout: the
+frozen design to GDS, the ECO, the views, `signoff run` on
+`signoff/seg_channel.toml` and on `signoff/seg_channel_recovered.toml`, and
+the project's own checks on both databases (scan shift through all 32
+chains, the four-state run, the routed Vt shares, utilization over the L,
+and leakage at SS). Stages write to `build/seg_channel/` and rerun only when
+the content of their inputs changes. On 8 threads the frozen design takes
+45 to 110 minutes to GDS, most of it in detailed routing, the ECO about 12
+minutes and each sign-off run about 15 (run 13).
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
@@ -117,7 +132,7 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file, list in `rtl/files.f` |
 | `sim/` | simulation model of the `fakeram7_64x256` macro |
 | `model/` | bit-exact Python reference model |
@@ -125,5 +140,6 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `tests/` | generated bench cases with their generator, own check scripts (four-state, scan shift) |
 | `constraints/` | one SDC for each mode |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS and view stages, CI and sign-off steps |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | leakage-recovery ECO on the routed database |
+| `signoff/` | sign-off configurations of the frozen and the recovered design, their shared part, the locked limits and the pending list |
 | `runs/` | table of runs and their records |
