@@ -2,86 +2,285 @@ Integration notes
 =================
 
 ``seg_channel`` is hardened once and placed four times on the chip, one
-instance for each DAC channel. This note gives what the chip needs to place,
-connect, time and test the block. Port functions and budgets are in
-:doc:`interface`.
+instance for each DAC channel. The block is handed over from the leakage
+recovery of run 13 (``7_recovered``), which swapped cells to higher-Vt
+flavours of the same footprint on the routed database and moved no cell,
+wire or pin. Port functions are specified in :doc:`interface`, and the
+clocking and floorplan in :doc:`spec`.
 
-Outline and pins
-----------------
-
-The block is an L: a rectangle whose north-east corner, a third of the width
-by half the height, is cut out for the DAC's retiming and serializer block.
-The LEF and GDS carry the six-vertex outline with the notch open, with no
-obstruction over the notch. The outline is derived from the synthesized
-netlist at 50% utilization over the L (:doc:`spec`, Floorplan), and is fixed
-at RTL freeze.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-   * - Notch, west inner edge
-     - ``dac_data`` samples 0 to 15, north to south
-   * - Notch corner
-     - ``dac_marker``, between samples 15 and 16
-   * - Notch, south inner edge
-     - ``dac_data`` samples 16 to 31, west to east
-   * - West
-     - ``ahb_*``, ``frame_sync``, ``clk_fab``
-   * - South
-     - ``clk_smp`` and ``smp_rst_n`` below the centre channel,
-       ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
-
-The sample bus leaves on the notch's two inner edges, so the serializer
-block in the notch reaches every sample with a short route. Its own input
-flops see the 350 ps output budget of ``dac_data`` counted from the mean
-clock arrival at the block's output registers.
-
-Clocks and resets
------------------
-
-``clk_smp`` is the DAC clock divided by 32 (1.0 GHz) and must reach the four
-instances with the skew that the chip's frame alignment allows, because the
-fixed latency of 10 cycles is counted in it. ``clk_fab`` (250 MHz) is
-asynchronous to it. In scan shift one tester clock (``clk_scan``, 10 ns)
-drives both clock pins.
-
-``smp_rst_n`` may be asserted at any time and is synchronized inside.
-``ahb_hresetn`` must be released synchronously to ``clk_fab``, as AHB-Lite
-requires. Hold ``smp_rst_n`` low while ``scan_en`` falls at the end of
-shift, so that no SRAM is written by a shifted-in write enable.
-
-Frame alignment
----------------
-
-All four channels take ``frame_sync`` from the far sequencer with a 550 ps
-input budget. A frame sync sampled at edge 0 gives the frame's first sample
-and ``dac_marker`` at edge 10 in every instance, whatever the source, table
-set or delay, so channels that see the same ``frame_sync`` edge stay aligned.
-
-Power
------
-
-M8 and M9 carry only the power mesh. The chip feeds the block from its bumps
-over the block's M9 straps. The block's static drop limit of 3% on each rail
-is its share of the chip's budget, since the drops of the two levels add.
-The table SRAMs are taken at 5 mW each and the pattern SRAM at 2 mW.
-
-Test
-----
-
-The 32 scan chains are loaded and unloaded at once over the chip's 32-bit
-test bus (``scan_in[31:0]``, ``scan_out[31:0]``), a parallel test access
-mechanism of the kind described in "Design for Testability of Digital Cores
-Based on Wrapper and TAM", section 3.2. Every scan flop is ``SDFHx1``, whose
-output is inverted, so a chain inverts once for each flop.
+The tables marked as generated are written by ``flow/integration_tables.py``
+into ``doc/integration_tables.rst``, from the final DEF, the scan stitch,
+the sign-off run and the hand-off views of the recovered design. The command
+that made them heads that file. They are generated again, never edited, when
+the design changes. The script fails on a pin that lies on no edge of the
+outline, a port without a slack in some mode and corner, a row of the
+sign-off reports that it cannot read, and a sign-off figure that the views'
+own timing contradicts by more than 2 ps.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, a Liberty view for each
-corner, the final netlist, the extracted parasitics (SPEF) for each corner
-and the SDC for each mode under ``build/seg_channel/views/``. None of them
-is committed. The timing views are written in one session for each corner,
-so that the fast view carries the fast clock-to-output delays.
+``make views VIEW_SOURCE=7_recovered`` writes the views into ``views/`` of
+the build folder, and ``make signoff`` builds them from the recovered
+design. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made by
+   * - Layout
+     - ``seg_channel.gds``
+     - copy of the recovered design's GDS
+   * - Abstract
+     - ``seg_channel.lef``
+     - ``write_abstract_lef``, cut down to the L by ``flow/abstract.py``
+   * - Netlist
+     - ``seg_channel.v``
+     - the recovered netlist, without filler and tap cells
+   * - Timing models
+     - ``seg_channel_ss.lib``, ``seg_channel_tt.lib``, ``seg_channel_ff.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner
+   * - Parasitics
+     - ``seg_channel_ss.spef``, ``seg_channel_tt.spef``,
+       ``seg_channel_ff.spef``
+     - the recovered design's extraction, one copy for each corner
+   * - Constraints
+     - ``seg_channel.func.sdc``, ``seg_channel.shift.sdc``
+     - ``write_sdc`` after the mode's constraints are read with all three
+       corners loaded
+   * - Timing reports
+     - ``timing/MODE/CORNER/``: ``summary.rpt``, ``setup.rpt``,
+       ``hold.rpt``, ``clocks.rpt``, ``electrical.rpt``, ``ports.tsv``
+     - one OpenROAD session for each mode and corner
+
+The three SPEF files are the same extraction. The kit has one rule set
+(``rcx_patterns.rules``) and no corner-dependent RC, so the copies differ
+only in name.
+
+Each timing model is written in a session that loads only its own corner,
+because with several corners loaded the fast model takes the slow
+clock-to-output delays. The models come from the functional constraints
+without their driving cells, since ``write_timing_model`` would otherwise
+add the input driver to every arc, the clock ports included. The chip's own
+drivers are therefore timed by the chip. Each model carries the insertion
+delay of its clock trees as clock-tree paths of the clock pins, and its
+clock-to-output arcs include it, so the chip must time the models with
+propagated clocks. A timer with ideal clocks takes the insertion delay off
+every clock-to-output arc. The views check that every output's
+clock-to-output delay is smaller at TT than at SS and smaller at FF than at
+TT.
+
+The abstract's ``SIZE`` is the bounding box. The ASAP7 technology LEF has no
+overlap layer, so the L is given by the obstructions alone. They cover the L
+on every layer from the wells to M9 and leave the notch open. Pad is not
+obstructed, since the block draws nothing on it and the bumps reach the M9
+straps through it. The views check that the abstract's pins are those of the
+DEF, that no obstruction reaches into the notch or out of the L, and that
+every layer it names is in the technology LEF.
+
+The hand-off constraints give times in ps, the time unit of the kit's
+Liberty files, and name one reference register for each clock, the one
+nearest the mean clock arrival at all three corners. Sign-off times one
+corner in each session, so its reference register can differ by corner. The
+registers of both are listed under `Port budgets`_.
+
+Outline and notch
+-----------------
+
+The block is an L: a rectangle whose north-east corner, a third of the
+width by half the height, is cut out for the DAC's retiming and serializer
+block. The outline was derived at RTL freeze from 50% utilization over the
+L (:doc:`spec`, Floorplan), and the leakage recovery keeps it.
+
+.. include:: integration_tables.rst
+   :start-after: .. part: outline
+   :end-before: .. part: pins
+
+The layout has no shape inside the notch on any layer, and the core keeps
+1.08 um from every edge of the L. A chip placer that takes the block as its
+``SIZE`` rectangle reports the DAC block in the notch as an overlap, which
+must be allowed for that pair of instances.
+
+Pins
+----
+
+Every signal pin is a 0.192 by 0.024 um shape on M4 on a vertical edge, or a
+0.024 by 0.192 um shape on M5 on a horizontal edge, placed inside the L and
+touching the edge. Positions are pin centres. Sample ``s`` of the sample bus
+is ``dac_data[8s+7:8s]``, so samples 0 to 15 leave on the notch's west side
+from north to south and samples 16 to 31 on its south side from west to
+east, with ``dac_marker`` at the inner corner.
+
+.. include:: integration_tables.rst
+   :start-after: .. part: pins
+   :end-before: .. part: budgets
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``clk_smp``
+     - sample clock, the DAC clock divided by 32 (1.0 GHz)
+     - tester clock ``clk_scan`` (10 ns), from the same tester channel as
+       ``clk_fab``
+   * - ``clk_fab``
+     - fabric clock of the AHB-Lite bus (250 MHz), asynchronous to
+       ``clk_smp``
+     - tester clock ``clk_scan``
+   * - ``smp_rst_n``
+     - asynchronous, active low, asserted at any time. The block
+       synchronizes it into both domains and leaves reset at the second
+       ``clk_smp`` edge after it rises
+     - held low while ``scan_en`` falls, so that the end of shift writes no
+       SRAM
+   * - ``ahb_hresetn``
+     - HRESETn of the bus, released synchronously to ``clk_fab`` by the
+       chip's reset controller. At power-up it must be sampled low by
+       ``clk_fab`` before ``smp_rst_n`` rises, because until then the
+       request of the bus handshake has no defined value
+     - as in ``func``
+   * - ``scan_en``
+     - low
+     - high for the whole shift
+
+No clock is divided or generated inside the block. A reset of one domain
+alone, and what the ports show during it, is specified in :doc:`interface`.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers at
+each corner, not from the clock port. An input budget is the latest arrival
+after the launching edge at that mean, and an output budget is the time
+that the next stage needs before its capturing edge at that mean. The mean
+arrival, the reference registers, the slack of every port group and the
+worst slack of each mode and corner follow, from the sign-off of the
+recovered design of run 13. Port setup is given at SS and port hold at FF,
+the corners where each is worst.
+
+.. include:: integration_tables.rst
+   :start-after: .. part: budgets
+   :end-before: .. part: drop
+
+``scan_en`` is held constant in each mode by case analysis, so no path from
+it is timed. It changes only between the modes while the tester clock is
+slow, and its 40% budget is not checked.
+
+Hold at FF is thinnest at the test bus and the AHB-Lite write data. Their
+hold budget is an arrival 0 ps after the clock edge at the mean, and the
+chip must not deliver them earlier.
+
+Frame alignment
+---------------
+
+The four instances take ``frame_sync`` from the far sequencer, within
+550 ps of the ``clk_smp`` edge at the mean register arrival in each
+instance. A frame sync sampled at ``clk_smp`` edge 0 launches the frame's
+first sample, with ``dac_marker`` high, at edge 10 in every instance,
+whatever the source, table set or delay, and a frame sync in a running frame
+restarts it with the same latency. Instances that sample the same
+``frame_sync`` edge therefore stay aligned to the cycle. The chip must
+deliver ``clk_smp`` to the four instances so that one edge samples
+``frame_sync`` in all of them, and any skew of ``clk_smp`` between
+instances appears unchanged between their samples at the serializers.
+
+Supplies
+--------
+
+M8 and M9 carry only the power grid, which the chip feeds from its bumps over
+the block's M9 straps. The IR-drop figure of sign-off assumes the bump
+pattern below (sign-off configuration of the recovered design, ``[power]``
+table), with ideal sources at the feed points, each table SRAM taken at 5 mW
+and the pattern SRAM at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+     - Pad
+     - Feed points
+   * - VDD
+     - x = 25 + 50i, y = 25 + 50j
+     - 16 um
+     - five points 4 um apart on each VDD strap under the pad, or on the
+       nearest one where none is under it
+   * - VSS
+     - x = 50 + 50i, y = 50 + 50j
+     - 16 um
+     - as for VDD, on the VSS straps
+
+Bumps over the notch feed the DAC block and are left out.
+
+.. include:: integration_tables.rst
+   :start-after: .. part: drop
+   :end-before: .. part: chains
+
+The limit of 3% on each rail covers the drop from the bump feed points to
+the cells, and the block's share of it is the drop in the table above. The
+drop of the chip's supply up to the bumps adds to it, so the chip's analysis
+must hold the sum of the two within the chip's own budget.
+
+Scan
+----
+
+The 32 chains are loaded and unloaded at once over the chip's 32-bit test
+bus. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Every scan flop
+is ``SDFHx1``, whose output is inverted, so a chain of odd length returns
+its input inverted. The scan stitch writes the order of every flop
+(``reports/scan_chains.txt`` of the build), which goes to the tester with
+the netlist.
+
+.. include:: integration_tables.rst
+   :start-after: .. part: chains
+   :end-before: .. part: end
+
+Chain 0 starts with the 92 ``clk_fab`` flops and passes to the ``clk_smp``
+tree through the lockup latch ``scan_lockup_0_91`` (``DLLx1``, transparent
+while ``clk_scan`` is low) after its 92nd flop. Both clock pins take the one
+tester clock in shift.
+
+Estimates
+---------
+
+The SRAMs (``fakeram7_64x256`` and ``fakeram_256x64``) have a typical
+timing and power view only. Their arcs are used at every corner with twice
+the derate of the standard cells. These figures therefore rest on the
+typical view and are estimates:
+
+- the setup and hold slack of every path that starts or ends at an SRAM pin,
+  at SS and FF
+- the SRAMs' share of leakage and power
+- the SRAM power in the IR-drop analysis, which is the 5 mW and 2 mW taken
+  above and no figure of the SRAM views
+
+No port path passes through an SRAM (the script fails on one), and no worst
+path of a mode and corner does, so the port slacks, the worst slacks and the
+timing models' arcs are not estimates.
+
+What was run
+------------
+
+The views of run 13 were built by ``make views VIEW_SOURCE=7_recovered``
+(15 minutes at 3 threads). The model check passed on 323 outputs at SS, TT
+and FF, and the abstract check found the 419 pins of the DEF and 38
+obstructions on the L. The abstract was read back by OpenROAD over the
+technology LEF without a warning, and the functional constraints were read
+back on the recovered database with its parasitics, where ``check_setup``
+was clean and the worst slacks were those of sign-off. The GDS was
+checked to hold no shape inside the notch. The sign-off of the recovered
+design of run 13 passed every check but ``record``, which had no rows for
+the recovered configuration yet, and a second run with ``--record`` gave
+SIGNOFF PASS. ``make signoff`` generates the tables again from its own build
+and compares them with the committed ones.
+
+Not run: no chip-level tool has read the views, no chip-level timing or
+IR-drop analysis has used them, and the timing models were not compared
+against the flat timing of a chip.

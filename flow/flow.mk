@@ -79,24 +79,40 @@ final: route
 	  "$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds && $(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.png" \
 	  $(BUILD_DIR)/6_final.def flow/stream.py flow/layout_image.py
 
-# hand-off views: abstract, timing models and parasitics for each corner, constraints for each mode
-views: final
-	@mkdir -p $(BUILD_DIR)/views
-	@$(STAGE) $(BUILD_DIR)/views/$(DESIGN).lef \
-	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/views/lef.log flow/views_lef.tcl && $(PYTHON_EXE) flow/abstract.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/views/$(DESIGN).lef" \
-	  $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def flow/views_lef.tcl flow/abstract.py
+# hand-off views, from the routed database or from the recovered one that the leakage ECO writes beside it
+VIEW_SOURCE ?= 6_final
+VIEW_FROM = $(BUILD_DIR)/$(VIEW_SOURCE)
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_RUN = VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD_RUN)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+STA ?= sta
+
+views: $(if $(filter 7_recovered,$(VIEW_SOURCE)),recover,final)
+	@mkdir -p $(VIEW_DIR)
+	@$(STAGE) $(VIEW_DIR)/$(DESIGN).gds "cp $(VIEW_FROM).gds $(VIEW_DIR)/$(DESIGN).gds" $(VIEW_FROM).gds
+	@$(STAGE) $(VIEW_DIR)/$(DESIGN).v "cp $(VIEW_FROM).v $(VIEW_DIR)/$(DESIGN).v" $(VIEW_FROM).v
+	@$(STAGE) $(VIEW_DIR)/$(DESIGN).lef \
+	  "$(VIEW_RUN) -log $(VIEW_DIR)/lef.log flow/views_lef.tcl && $(PYTHON_EXE) flow/abstract.py $(VIEW_FROM).def $(VIEW_DIR)/abstract_raw.lef $(TECH_LEF) $(VIEW_DIR)/$(DESIGN).lef" \
+	  $(VIEW_FROM).odb $(VIEW_FROM).def flow/views_lef.tcl flow/abstract.py
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(STAGE) $(BUILD_DIR)/views/$(DESIGN)_$$corner.lib \
-	    "$(OPENROAD_RUN) -log $(BUILD_DIR)/views/lib_$$corner.log flow/views_lib.tcl && cp $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views/$(DESIGN)_$$corner.spef" \
-	    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views_lib.tcl flow/kit.tcl $(SDC_FILE) || exit 1; \
+	  $(STAGE) $(VIEW_DIR)/$(DESIGN)_$$corner.spef "cp $(VIEW_FROM).spef $(VIEW_DIR)/$(DESIGN)_$$corner.spef" $(VIEW_FROM).spef || exit 1; \
+	  $(STAGE) $(VIEW_DIR)/$(DESIGN)_$$corner.lib \
+	    "VIEW_CORNER=$$corner $(VIEW_RUN) -log $(VIEW_DIR)/lib_$$corner.log flow/views_lib.tcl" \
+	    $(VIEW_FROM).odb $(VIEW_FROM).spef flow/views_lib.tcl flow/kit.tcl $(SDC_FILE) || exit 1; \
 	done
+	@$(STAGE) $(VIEW_DIR)/liberty_check.txt \
+	  "VIEW_LIBS='$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_DIR)/$(DESIGN)_$(corner).lib)' VIEW_NETLIST=$(VIEW_DIR)/$(DESIGN).v VIEW_CHECK=$(VIEW_DIR)/liberty_check.txt $(STA) -no_init -no_splash -exit flow/views_lib.tcl" \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_DIR)/$(DESIGN).v flow/views_lib.tcl
 	@for mode in $(VIEW_MODES); do \
-	  VIEW_MODE=$$mode $(STAGE) $(BUILD_DIR)/views/$(DESIGN).$$mode.sdc \
-	    "$(OPENROAD_RUN) -log $(BUILD_DIR)/views/sdc_$$mode.log flow/views_sdc.tcl" \
-	    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views_sdc.tcl flow/kit.tcl constraints/$(DESIGN).$$mode.sdc || exit 1; \
+	  $(STAGE) $(VIEW_DIR)/$(DESIGN).$$mode.sdc \
+	    "VIEW_MODE=$$mode $(VIEW_RUN) -log $(VIEW_DIR)/sdc_$$mode.log flow/views_sdc.tcl" \
+	    $(VIEW_FROM).odb $(VIEW_FROM).spef flow/views_sdc.tcl flow/kit.tcl constraints/$(DESIGN).$$mode.sdc || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(STAGE) $(VIEW_DIR)/timing/$$mode/$$corner/summary.rpt \
+	      "VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_RUN) -log $(VIEW_DIR)/timing/$$mode/$$corner/timing.log flow/views_timing.tcl" \
+	      $(VIEW_FROM).odb $(VIEW_FROM).spef flow/views_timing.tcl flow/kit.tcl constraints/$(DESIGN).$$mode.sdc || exit 1; \
+	  done; \
 	done
-	@cp $(BUILD_DIR)/6_final.v $(BUILD_DIR)/views/$(DESIGN).v
-	@cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).gds
 
 # the placed database where there is one, else the global placement that ci-flow leaves
 CHECK_ODB ?= $(firstword $(wildcard $(BUILD_DIR)/3_place.odb) $(BUILD_DIR)/3_1_global_place.odb)

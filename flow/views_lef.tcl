@@ -1,2 +1,2 @@
-read_db $::env(BUILD_DIR)/6_final.odb
-write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/views/$::env(DESIGN).lef
+read_db $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
+write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/views/abstract_raw.lef

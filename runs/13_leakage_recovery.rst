@@ -125,6 +125,10 @@ Own checks
    outline 215.136 by 176.040 um, notch 71.712 by 88.020 um, utilization 54.3% of 30720 um2
    floorplan check: 0 failures                                                       (both databases)
 
+``flow/leakage_split.py``, which splits sign-off's instance leakage, was
+given a table whose leakage column held ``nan?`` and stopped with ``FAIL
+/tmp/bad.tsv line 2: unparsed`` (exit 1).
+
 The SS leakage step of ``flow/signoff.sh`` failed in this run, because it
 called OpenROAD without the flow's environment. It is now ``make
 leakage-ss``, and the figures above come from that target on the same
