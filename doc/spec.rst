@@ -601,7 +601,8 @@ register that port budgets count from is chosen with several corners loaded
 in the flow and with one corner in each sign-off session. The -160 ps of
 run1 in ``shift`` predates hold repair of the shift paths and is left out.
 The ECO's sessions also load several corners, so the same gap applies to
-them, and on run6 they read -1.2 ps where sign-off read -1.1 ps. Both
+them. On run6 they read -1.2 ps where sign-off read -1.1 ps, and on the
+recovered design of run 13 they read +1.8 ps where sign-off read +1.7 ps. Both
 margins are therefore the largest gap rounded up, 5 ps:
 
 - every setup and hold slack at SS, TT and FF stays at 5 ps or more;

@@ -143,3 +143,51 @@ Not done
   +5.1 ps and +1.7 ps.
 - A smaller last round, or trying again the cells that a round sent back,
   would recover somewhat more. Neither was tried.
+
+Release run
+-----------
+
+``flow/signoff.sh`` of commit 09557d5 ran on the same build folder with
+``SIGNOFF_FLAGS=--release``. The frozen design's stages, the ECO and the
+views were skipped on their unchanged inputs (the views had been built by
+``make views VIEW_SOURCE=7_recovered`` of the same files), and every other
+step ran, in 44 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS seg_channel_recovered: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   15 passed, 0 failed
+
+The figures equal those above. The integration tables that the run made
+from its own build equal the committed ``doc/integration_tables.rst``.
+
+The timing summaries of the hand-off views (``views/timing/MODE/CORNER/
+summary.rpt``, one OpenROAD session for each mode and corner, slack in ps):
+
+.. code-block:: text
+
+   func  ss  setup worst     5.1  ...gen_lane[3].u_lane.near_q[1]_reg/QN -> ...gen_lane[4].u_lane.sum_q[12]_reg/D
+   func  ss  hold  worst    27.5  scan_in[10] -> u_xtalk_tables.words[77]_reg/SI
+   func  tt  setup worst   261.4  gen_group[0].u_group.gen_lane[0].u_lane.carry_q[4]_reg/QN -> scan_out[9]
+   func  tt  hold  worst    14.0  ahb_hwdata[9] -> u_ahb_slave.req_wdata[9]_reg/D
+   func  ff  setup worst   314.7  frame_sync -> u_sequencer.sync_sampled_reg/D
+   func  ff  hold  worst     1.7  scan_in[5] -> u_xtalk_tables.host_pick_q[0]_reg/SI
+   shift ss  setup worst   591.4  smp_rst_n -> u_smp_reset.stage_reg/RESETN
+   shift ss  hold  worst    27.3  scan_in[10] -> u_xtalk_tables.words[77]_reg/SI
+   shift tt  setup worst   700.6  smp_rst_n -> u_smp_reset.stage_reg/RESETN
+   shift tt  hold  worst    10.8  ahb_hwdata[9] -> u_ahb_slave.req_wdata[9]_reg/D
+   shift ff  setup worst   755.7  smp_rst_n -> u_smp_reset.stage_reg/RESETN
+   shift ff  hold  worst     2.0  scan_in[5] -> u_xtalk_tables.host_pick_q[0]_reg/SI
+
+Every summary has no failing endpoint and no slew or capacitance violation.
+The views' worst slacks include the recovery checks, which sign-off lists
+apart, so ``shift`` setup reads 591.4 ps here against 4,688 ps for setup
+alone in sign-off. Hold in ``shift`` at FF reads 2.0 ps against sign-off's
+1.7 ps, because the views name one port-budget reference register for all
+corners and sign-off picks one at each.
+
+The frozen design itself was built from a clean folder by the flow of
+c398e9b, not of 09557d5. The two differ in the flow's files only by the
+colours of ``flow/layout_image.py``, which reran the placement stage to the
+same database.

@@ -28,7 +28,8 @@ sum. `runs/final.png` shows the frozen design before recovery.
 Figures of the recovered design from run 13: the frozen design's stages of
 commit c398e9b rebuilt from a clean build folder, then `flow/signoff.sh` of
 commit 995628b on that folder (the leakage ECO, the views, both sign-off runs
-and the project's own checks). The frozen design's own figures equal run
+and the project's own checks), and its release run from commit 09557d5,
+which gave the same figures. The frozen design's own figures equal run
 10's. The design is one flat level, so the sign-off command's own timing is
 the flat timing. Paths into the SRAMs and every SRAM power figure rest on
 their typical-only views and are estimates.
@@ -72,15 +73,17 @@ database to them.
 
 ## Status
 
-Both designs are signed off in run 13. The frozen design gave SIGNOFF PASS
-for `seg_channel` (28 checks passed, none pending), as run 10 did on the
-same database. The recovered design passed every check of
-`seg_channel_recovered` but `record`, which had no rows for it yet, and a
-second run with `--record` gave SIGNOFF PASS and wrote them to
-`runs/signoff.csv`. The project's own checks passed on both databases: scan
-shift through all 32 chains, the four-state simulation at the shortest
-resets, the routed Vt shares and the floorplan check. `signoff/pending` is
-empty.
+Release 1.0 is commit 09557d5, tagged `v1.0`. Its figures are those of the
+targets table above: run 13, whose release run (`flow/signoff.sh` of
+09557d5 with `--release`) gave SIGNOFF PASS for both `seg_channel` (28
+checks passed) and `seg_channel_recovered` (29 checks passed), with nothing
+pending, and passed all 15 of its steps. Both designs are signed off. The
+project's own checks passed on both databases: scan shift through all 32
+chains, the four-state simulation at the shortest resets, the routed Vt
+shares, the floorplan check, leakage at SS, and the integration tables
+remade from the build and compared with the committed ones.
+`signoff/pending` is empty. The hand-off views and what the chip needs to
+integrate the block are in `doc/integration.rst`.
 
 Open:
 
@@ -88,8 +91,6 @@ Open:
   against the 10 ps that the flow repaired to at global route. Detailed
   routing took about 8 ps of it (runs/10_closing_run.rst), and the ECO keeps
   it from getting worse but does not repair it.
-- Release 1.0 (`signoff run --release` on both configurations, the tag) is
-  not done yet.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
   during PRBS frames, which no port shows and the specification does not
   forbid (specification, Verification).
@@ -97,6 +98,13 @@ Open:
   SS run into the lanes' interpolation, the jitter delay line and the
   crosstalk sum, and these also hold the SLVT cells that the ECO could not
   swap.
+- The hand-off views have been checked only against the block itself. No
+  chip-level tool has read them, and the timing models were not compared
+  with a chip's flat timing. The LEF has no overlap layer (the kit's
+  technology LEF defines none), so a placer that takes the block's `SIZE`
+  rectangle reports the DAC block in the notch as an overlap.
+- `scan_en` is held constant in each mode by case analysis, so its input
+  budget is never timed.
 
 ## Use
 
