@@ -129,7 +129,7 @@ chains, the four-state run, the routed Vt shares, utilization over the L,
 and leakage at SS). Stages write to `build/seg_channel/` and rerun only when
 the content of their inputs changes. On 8 threads the frozen design takes
 45 to 110 minutes to GDS, most of it in detailed routing, the ECO about 12
-minutes and each sign-off run about 15 (run 13).
+minutes and each sign-off run 15 to 18 (run 13).
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
