@@ -7,7 +7,6 @@ import openroad
 
 import outline
 
-PLACED_UTILIZATION = (48.0, 60.0)
 TOP_SIGNAL_LAYER = 7
 ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 
@@ -72,8 +71,8 @@ cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for i
 utilization = 100 * cell_area / core_area
 print(f"outline {width:.3f} by {height:.3f} um, notch {width - notch_x:.3f} by {height - notch_y:.3f} um, "
       f"utilization {utilization:.1f}% of {core_area:.0f} um2")
-if not PLACED_UTILIZATION[0] <= utilization <= PLACED_UTILIZATION[1]:
-    fail(f"utilization {utilization:.1f}% is outside {PLACED_UTILIZATION[0]}% to {PLACED_UTILIZATION[1]}%")
+if not outline.PLACED_UTILIZATION[0] <= utilization <= outline.PLACED_UTILIZATION[1]:
+    fail(f"utilization {utilization:.1f}% is outside {outline.PLACED_UTILIZATION[0]}% to {outline.PLACED_UTILIZATION[1]}%")
 core_box = block.getCoreArea()
 margins = [microns(core_box.xMin()), microns(core_box.yMin()), width - microns(core_box.xMax()), height - microns(core_box.yMax())]
 if any(abs(margin - outline.CORE_MARGIN) > 0.5 / dbu for margin in margins):

@@ -61,9 +61,16 @@ print(f"utilization at the floorplan: {100 * (cell_area + macro_area) / core_are
 
 # macros
 halo = 2.0
-channel = 30.0
-west_strip = 35.0
 column_gap = 4.32
+if outline.VARIANT == "compact":
+    # a narrow host strip, and the channel at its narrowest that still holds the crosstalk sum
+    channel = 26.0
+    west_strip = 8.0
+    channel_density = 65
+else:
+    channel = 30.0
+    west_strip = 35.0
+    channel_density = 50
 tables = sorted((inst for inst in macros if inst.getMaster().getName() == "fakeram7_64x256"), key=lambda inst: inst.getName())
 patterns = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
 if len(tables) != 5 or len(patterns) != 1:
@@ -90,10 +97,15 @@ for row, inst in enumerate(tables[:3]):
 for row, inst in enumerate(tables[3:]):
     place(inst, right_x, bottom_y + row * (table_height + column_gap), "R0" if row % 2 == 0 else "MX")
 
-# pattern sram in the north-west corner, pins east toward the sources
 pattern = patterns[0]
+pattern_width = pattern.getMaster().getWidth() / dbu
 pattern_height = pattern.getMaster().getHeight() / dbu
-place(pattern, margin + halo, height - margin - halo - pattern_height, "MY")
+if outline.VARIANT == "compact":
+    # pattern sram in the south-east corner, pins west toward the victim source and the lanes
+    place(pattern, width - margin - halo - pattern_width, bottom_y, "R0")
+else:
+    # pattern sram in the north-west corner, pins east toward the sources
+    place(pattern, margin + halo, height - margin - halo - pattern_height, "MY")
 
 for inst in macros:
     box = inst.getBBox()
@@ -118,7 +130,7 @@ def edges(inst):
 
 left = [edges(inst) for inst in tables[:3]]
 right = [edges(inst) for inst in tables[3:]]
-blockage(left[0][2] + halo, left[0][1], right[0][0] - halo, left[-1][3], 50)
+blockage(left[0][2] + halo, left[0][1], right[0][0] - halo, left[-1][3], channel_density)
 for column in (left, right):
     for lower, upper in zip(column, column[1:]):
         blockage(lower[0], lower[3], lower[2], upper[1])
@@ -190,8 +202,11 @@ for name, x in spread(bus("dac_data", 255, 128), notch_x + corner_gap, width - c
 west_ports = (["frame_sync"] + bus("ahb_hwdata", 31, 0) + bus("ahb_haddr", 15, 0) + bus("ahb_hsize", 2, 0)
               + bus("ahb_htrans", 1, 0) + ["ahb_hwrite", "ahb_hsel", "ahb_hready", "ahb_hresetn", "clk_fab",
                                            "ahb_hreadyout", "ahb_hresp"] + bus("ahb_hrdata", 31, 0))
-pattern_bottom = pattern.getBBox().yMin() / dbu
-for name, y in spread(west_ports, margin + corner_gap, pattern_bottom - halo - corner_gap):
+# below the pattern sram in 1.0, along the whole edge in the compact outline
+west_top = height - margin - corner_gap
+if outline.VARIANT != "compact":
+    west_top = pattern.getBBox().yMin() / dbu - halo - corner_gap
+for name, y in spread(west_ports, margin + corner_gap, west_top):
     place_pin(name, west_edge, y)
 
 # sample clock and reset below the channel, test bus on the rest of the south edge
@@ -199,10 +214,18 @@ channel_middle = (left[0][2] + right[0][0]) / 2
 place_pin("clk_smp", south_edge, channel_middle)
 place_pin("smp_rst_n", south_edge, channel_middle - 2)
 place_pin("scan_en", south_edge, channel_middle + 2)
-for name, x in spread(bus("scan_in", 31, 0), margin + corner_gap, left[0][0] - corner_gap):
-    place_pin(name, south_edge, x)
-for name, x in spread(bus("scan_out", 31, 0), right[0][2] + corner_gap, width - corner_gap):
-    place_pin(name, south_edge, x)
+if outline.VARIANT == "compact":
+    # the west strip is too narrow for the chain heads: both halves of the test bus lie east of the tables
+    middle = (right[0][2] + width) / 2
+    for name, x in spread(bus("scan_in", 31, 0), right[0][2] + corner_gap, middle - corner_gap / 2):
+        place_pin(name, south_edge, x)
+    for name, x in spread(bus("scan_out", 31, 0), middle + corner_gap / 2, width - corner_gap):
+        place_pin(name, south_edge, x)
+else:
+    for name, x in spread(bus("scan_in", 31, 0), margin + corner_gap, left[0][0] - corner_gap):
+        place_pin(name, south_edge, x)
+    for name, x in spread(bus("scan_out", 31, 0), right[0][2] + corner_gap, width - corner_gap):
+        place_pin(name, south_edge, x)
 
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]
 if unplaced:

@@ -1,8 +1,13 @@
 DESIGN ?= seg_channel
+# empty for release 1.0, or compact for the compact-outline derivative (flow/outline.py)
+VARIANT ?=
+NAME = $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD_DIR ?= build/$(DESIGN)
+BUILD_DIR ?= build/$(NAME)
+# a derivative starts from the netlist that release 1.0 synthesizes here
+SYNTH_BUILD_DIR ?= build/$(DESIGN)
 RTL_FILELIST ?= rtl/files.f
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
 FLOW_SDC ?= constraints/$(DESIGN).flow.sdc
@@ -14,14 +19,14 @@ PYTHON_EXE ?= python3
 VT_LIST ?= LVT RVT SLVT
 MACROS = fakeram7_64x256 fakeram_256x64
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-PLACE_DENSITY ?= 0.60
+PLACE_DENSITY ?= $(if $(filter compact,$(VARIANT)),0.72,0.60)
 SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 10
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
 ROUTE_SETUP_LIMIT ?= -20
 
-export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS PLACE_DENSITY
+export DESIGN VARIANT THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS PLACE_DENSITY
 export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_LIMIT
 
 STAGE = flow/stage.sh
@@ -34,14 +39,24 @@ VIEW_MODES = func shift
 
 .PHONY: synth floorplan global-place place cts route final views ci-flow check-floorplan signoff
 
+ifeq ($(VARIANT),)
 synth:
 	@mkdir -p $(BUILD_DIR)/reports
 	@RTL_FILES="$(RTL_FILES)" STAGE_SETTINGS="VT_LIST MACROS DONT_USE_CELLS" $(STAGE) $(BUILD_DIR)/1_synth.odb \
 	  "$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/1_synth_odb.log flow/synth_odb.tcl" \
 	  $(RTL_FILELIST) $(RTL_FILES) flow/synth.tcl flow/synth_odb.tcl flow/kit.tcl $(SDC_FILE)
+else
+# the derivative's netlist is release 1.0's, copied
+synth:
+	@$(MAKE) --no-print-directory synth VARIANT= BUILD_DIR=$(SYNTH_BUILD_DIR)
+	@mkdir -p $(BUILD_DIR)/reports
+	@$(STAGE) $(BUILD_DIR)/1_synth.odb \
+	  "cp $(SYNTH_BUILD_DIR)/1_synth.v $(SYNTH_BUILD_DIR)/1_synth.log $(BUILD_DIR)/ && cp $(SYNTH_BUILD_DIR)/reports/1_synth_* $(BUILD_DIR)/reports/ && cp $(SYNTH_BUILD_DIR)/1_synth.odb $(BUILD_DIR)/1_synth.odb" \
+	  $(SYNTH_BUILD_DIR)/1_synth.odb $(SYNTH_BUILD_DIR)/1_synth.v
+endif
 
 floorplan: synth
-	@$(STAGE) $(BUILD_DIR)/2_floorplan.odb \
+	@STAGE_SETTINGS="VARIANT" $(STAGE) $(BUILD_DIR)/2_floorplan.odb \
 	  "$(OPENROAD) -python -exit flow/floorplan.py 2>&1 | tee $(BUILD_DIR)/2_floorplan.log && $(OPENROAD) -python -exit flow/scan_swap.py $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.odb 2>&1 | tee -a $(BUILD_DIR)/2_floorplan.log" \
 	  $(BUILD_DIR)/1_synth.odb flow/floorplan.py flow/outline.py flow/pdn.tcl flow/scan_swap.py
 
