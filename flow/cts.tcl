@@ -18,6 +18,54 @@ foreach inst [$block getInsts] {
 
 # clock trees
 set vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+
+# The region tree splits the clk_smp registers and clock gates into the arm of the L above the
+# notch's south edge, the bar east of the table columns, and the rest of the bar. Each region
+# gets a root buffer at the centre of its sinks, and the tree builder then builds one tree for
+# each region below its root. The regions are balanced once the trees stand.
+set regions {}
+if {$::env(CLOCK_TREE) eq "region"} {
+    set notch_y 0
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        set y [$point getY]
+        if {$y > $notch_y && $y < [[$block getDieArea] yMax]} {
+            set notch_y $y
+        }
+    }
+    set table_edge 0
+    foreach sram $srams {
+        if {[[$sram getMaster] getName] eq "fakeram7_64x256"} {
+            set table_edge [expr {max($table_edge, [[$sram getBBox] xMax])}]
+        }
+    }
+    proc region_at {x y} {
+        global notch_y table_edge
+        return [expr {$y > $notch_y ? "arm" : ($x > $table_edge ? "east" : "west")}]
+    }
+    set sinks {arm {} east {} west {}}
+    foreach load [[$block findNet clk_smp] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        dict lappend sinks [region_at $x $y] $load
+    }
+    dict for {region loads} $sinks {
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+            lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            lassign [$load getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        set count [llength $pins]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins $pins -buffer_name clkroot_$region \
+            -net_name clknet_root_$region -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+        lappend regions $region
+        puts "clk_smp region $region: $count sinks"
+    }
+    detailed_placement
+}
 set buffers [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt]
 # The tree builder sizes its own leaf clusters, which gave 72 ps of skew at ss against 105 ps with
 # 24 sinks within 30 um. Dummy loads are left out, since asking for them stopped it with CTS-0118.
@@ -77,7 +125,7 @@ puts "$lone registers on branch nets got a leaf buffer"
 # registers around it, which saves hold buffers on its inputs, where it asks 50 ps of hold.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_clk_smp* [$inst getName]]} {
+    if {[string match clkbuf_leaf_*_clk_smp* [$inst getName]] || [string match clkbuf_leaf_*_clknet_root_* [$inst getName]]} {
         lappend leaves $inst
     }
 }
@@ -125,6 +173,48 @@ proc mean_arrival {clock} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Each region's registers, wherever their clock gate sits, are brought to the latest region's
+# mean arrival at ss by buffers ahead of the region's root.
+proc region_means {} {
+    set sums {arm 0.0 east 0.0 west 0.0}
+    set counts {arm 0 east 0 west 0}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_smp] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set region [region_at $x $y]
+        dict set sums $region [expr {[dict get $sums $region] + [dict get $corners ss]}]
+        dict incr counts $region
+    }
+    set means {}
+    dict for {region sum} $sums {
+        dict set means $region [sta::time_sta_ui [expr {$sum / max([dict get $counts $region], 1)}]]
+    }
+    return $means
+}
+foreach region $regions {
+    set inst [$block findInst clkroot_$region]
+    set box [$inst getBBox]
+    set step 30.0
+    set stage 0
+    set means [region_means]
+    set gap [expr {[tcl::mathfunc::max {*}[dict values $means]] - [dict get $means $region]}]
+    while {$gap > $step && $stage < 10} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins [get_pins clkroot_$region/A] \
+            -buffer_name clkdelay_${region}_$stage -net_name clknet_delay_${region}_$stage \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        estimate_parasitics -placement
+        set before $gap
+        set means [region_means]
+        set gap [expr {[tcl::mathfunc::max {*}[dict values $means]] - [dict get $means $region]}]
+        set step [expr {$before - $gap}]
+        incr stage
+    }
+    puts [format "clk_smp region %s delayed by %d buffers, %.1f ps short of the latest region at ss" $region $stage $gap]
+}
+if {$regions ne ""} {
+    puts "clk_smp region means at ss: [region_means]"
+}
+
 set root [lindex [get_pins -of_objects [get_nets clk_fab] -filter "direction == input"] 0]
 set box [[$block findInst [get_full_name [get_cells -of_objects $root]]] getBBox]
 set x [$box xMin]

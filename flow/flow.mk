@@ -20,6 +20,7 @@ VT_LIST ?= LVT RVT SLVT
 MACROS = fakeram7_64x256 fakeram_256x64
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PLACE_DENSITY ?= $(if $(filter compact,$(VARIANT)),0.72,0.60)
+CLOCK_TREE ?= stock
 SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 10
 ROUTE_ADJUSTMENT ?= 0.25
@@ -27,7 +28,7 @@ ROUTE_ITERATIONS ?= 64
 ROUTE_SETUP_LIMIT ?= -20
 
 export DESIGN VARIANT THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS PLACE_DENSITY
-export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_LIMIT
+export CLOCK_TREE SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_LIMIT
 
 STAGE = flow/stage.sh
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -71,7 +72,7 @@ place: global-place
 	  $(BUILD_DIR)/3_1_global_place.odb flow/place.tcl flow/report.tcl flow/kit.tcl flow/layout_image.py $(SDC_FILES)
 
 cts: place
-	@$(STAGE) $(BUILD_DIR)/4_1_cts.odb \
+	@STAGE_SETTINGS="CLOCK_TREE" $(STAGE) $(BUILD_DIR)/4_1_cts.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/4_1_cts.log flow/cts.tcl" \
 	  $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/kit.tcl $(SDC_FILES)
 	@STAGE=4_cts STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/4_cts.odb \
