@@ -144,3 +144,12 @@ ci-flow: global-place
 # every stage to GDS and views, the whole sign-off run and the project's own checks
 signoff:
 	flow/signoff.sh
+
+# the clock tree and global route alone, on a placed database copied into BUILD_DIR, to compare trees
+.PHONY: tree-study
+tree-study:
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/4_1_cts.log flow/cts.tcl
+	STAGE=4_cts $(OPENROAD_RUN) -log $(BUILD_DIR)/4_cts.log flow/cts_repair.tcl
+	STAGE=4_cts $(OPENROAD_RUN) -log $(BUILD_DIR)/4_cts_clocks.log flow/clock_report.tcl
+	STAGE=5_1_grt $(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_grt.log flow/global_route.tcl
+	PATH_STAGE=5_1_grt PATH_COUNT=20 $(OPENROAD_RUN) flow/clock_paths.tcl > $(BUILD_DIR)/reports/5_1_grt_clock_paths.txt
