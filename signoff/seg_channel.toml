@@ -1,4 +1,4 @@
-include = ["signoff/seg_channel.limits.toml", "signoff/seg_channel.common.toml"]
+include = ["signoff/seg_channel.limits.toml", "signoff/seg_channel.common.toml", "signoff/seg_channel.power.toml"]
 design = "design.json"
 patience = 4
 
