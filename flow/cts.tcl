@@ -26,8 +26,9 @@ set vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 set regions {}
 if {$::env(CLOCK_TREE) eq "region"} {
     set notch_y 0
-    foreach point [[$block getDieAreaPolygon] getPoints] {
-        set y [$point getY]
+    set points [[$block getDieAreaPolygon] getPoints]
+    for {set index 0} {$index < [$points size]} {incr index} {
+        set y [[$points get $index] getY]
         if {$y > $notch_y && $y < [[$block getDieArea] yMax]} {
             set notch_y $y
         }
