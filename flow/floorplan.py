@@ -63,9 +63,10 @@ print(f"utilization at the floorplan: {100 * (cell_area + macro_area) / core_are
 halo = 2.0
 column_gap = 4.32
 if outline.VARIANT == "compact":
-    # a narrow host strip, and the channel at its narrowest that still holds the crosstalk sum
-    channel = 26.0
-    west_strip = 8.0
+    # The left column stands at the west edge, with the host logic above it. An 8 um host strip
+    # beside it filled up and could not legalize the hold buffers of the clock tree stage.
+    channel = 30.0
+    west_strip = halo
     channel_density = 65
 else:
     channel = 30.0
@@ -202,11 +203,12 @@ for name, x in spread(bus("dac_data", 255, 128), notch_x + corner_gap, width - c
 west_ports = (["frame_sync"] + bus("ahb_hwdata", 31, 0) + bus("ahb_haddr", 15, 0) + bus("ahb_hsize", 2, 0)
               + bus("ahb_htrans", 1, 0) + ["ahb_hwrite", "ahb_hsel", "ahb_hready", "ahb_hresetn", "clk_fab",
                                            "ahb_hreadyout", "ahb_hresp"] + bus("ahb_hrdata", 31, 0))
-# below the pattern sram in 1.0, along the whole edge in the compact outline
-west_top = height - margin - corner_gap
-if outline.VARIANT != "compact":
-    west_top = pattern.getBBox().yMin() / dbu - halo - corner_gap
-for name, y in spread(west_ports, margin + corner_gap, west_top):
+# below the pattern sram in 1.0, above the left column in the compact outline
+if outline.VARIANT == "compact":
+    west_span = (left[-1][3] + halo + corner_gap, height - margin - corner_gap)
+else:
+    west_span = (margin + corner_gap, pattern.getBBox().yMin() / dbu - halo - corner_gap)
+for name, y in spread(west_ports, *west_span):
     place_pin(name, west_edge, y)
 
 # sample clock and reset below the channel, test bus on the rest of the south edge
