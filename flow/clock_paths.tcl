@@ -5,8 +5,10 @@ read_corners ss
 kit_settings
 if {[file exists $::env(BUILD_DIR)/$stage.spef]} {
     read_spef $::env(BUILD_DIR)/$stage.spef
-} else {
+} elseif {[string match 5_* $stage]} {
     estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -44,4 +46,39 @@ foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
     set skew [expr {$launch eq "-" ? "-" : [format %.1f [expr {$capture - $launch}]]}]
     puts [format "%8.1f %8s %8s %8s  %s -> %s" [sta::time_sta_ui [$path_end slack]] $launch $capture $skew \
         [get_full_name $start] [get_full_name [$path_end pin]]]
+}
+
+# clk_smp arrival by part of the L, and for the registers behind a clock gate
+set block [ord::get_db_block]
+set notch_y 0
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+    set y [[$points get $index] getY]
+    if {$y > $notch_y && $y < [[$block getDieArea] yMax]} {
+        set notch_y $y
+    }
+}
+set table_edge 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set table_edge [expr {max($table_edge, [[$inst getBBox] xMax])}]
+    }
+}
+set groups {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_smp] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set part [expr {$y > $notch_y ? "arm" : ($x > $table_edge ? "east" : "west")}]
+    set time [sta::time_sta_ui [dict get $corners ss]]
+    dict lappend groups $part $time
+    if {[string match *gclk* [[$iterm getNet] getName]] || [string match clknet_gate_* [[$iterm getNet] getName]]} {
+        dict lappend groups gated $time
+    }
+}
+puts [format "\n%-6s %8s %8s %8s %8s %8s" part sinks mean earliest latest spread]
+dict for {part times} $groups {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "%-6s %8d %8.1f %8.1f %8.1f %8.1f" $part [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}]]
 }

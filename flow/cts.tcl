@@ -70,8 +70,23 @@ if {$::env(CLOCK_TREE) eq "region"} {
 set buffers [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt]
 # The tree builder sizes its own leaf clusters, which gave 72 ps of skew at ss against 105 ps with
 # 24 sinks within 30 um. Dummy loads are left out, since asking for them stopped it with CTS-0118.
+# Below a root buffer of its own the tree builder sees no clock net, so the region tree names
+# every net that it must build: the regions, the gated banks and clk_fab.
+set nets {}
+if {$regions ne ""} {
+    foreach region $regions {
+        lappend nets clknet_root_$region
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    lappend nets clk_fab
+    set nets [list -clk_nets [join $nets " "]]
+}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_$vt -sink_clustering_enable \
-    -dont_use_dummy_load
+    -dont_use_dummy_load {*}$nets
 
 # Wires over 60 um get a buffer. The level registers feed all four lane groups and spread over
 # 90 um on one leaf, whose edge reached 75 ps at tt against the 60 ps that sign-off allows.
