@@ -24,6 +24,7 @@ set vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 # gets a root buffer at the centre of its sinks, and the tree builder then builds one tree for
 # each region below its root. The regions are balanced once the trees stand.
 set regions {}
+set roots {}
 if {$::env(CLOCK_TREE) eq "region"} {
     set notch_y 0
     set points [[$block getDieAreaPolygon] getPoints]
@@ -62,6 +63,12 @@ if {$::env(CLOCK_TREE) eq "region"} {
         set count [llength $pins]
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins $pins -buffer_name clkroot_$region \
             -net_name clknet_root_$region -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+        # insert_buffer adds a number to the names that it is given
+        foreach inst [$block getInsts] {
+            if {[string match clkroot_${region}* [$inst getName]]} {
+                dict set roots $region $inst
+            }
+        }
         lappend regions $region
         puts "clk_smp region $region: $count sinks"
     }
@@ -74,8 +81,8 @@ set buffers [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt]
 # every net that it must build: the regions, the gated banks and clk_fab.
 set nets {}
 if {$regions ne ""} {
-    foreach region $regions {
-        lappend nets clknet_root_$region
+    dict for {region root} $roots {
+        lappend nets [[[$root findITerm Y] getNet] getName]
     }
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -207,15 +214,14 @@ proc region_means {} {
     }
     return $means
 }
-foreach region $regions {
-    set inst [$block findInst clkroot_$region]
+dict for {region inst} $roots {
     set box [$inst getBBox]
     set step 30.0
     set stage 0
     set means [region_means]
     set gap [expr {[tcl::mathfunc::max {*}[dict values $means]] - [dict get $means $region]}]
     while {$gap > $step && $stage < 10} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins [get_pins clkroot_$region/A] \
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins [get_pins [$inst getName]/A] \
             -buffer_name clkdelay_${region}_$stage -net_name clknet_delay_${region}_$stage \
             -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
         estimate_parasitics -placement
