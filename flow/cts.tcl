@@ -61,7 +61,7 @@ if {$::env(CLOCK_TREE) eq "region"} {
             set y [expr {$y + $load_y}]
         }
         set count [llength $pins]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -load_pins $pins -buffer_name clkroot_$region \
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$vt -load_pins $pins -buffer_name clkroot_$region \
             -net_name clknet_root_$region -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
         # insert_buffer adds a number to the names that it is given
         foreach inst [$block getInsts] {
@@ -78,7 +78,8 @@ set buffers [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt]
 # The tree builder sizes its own leaf clusters, which gave 72 ps of skew at ss against 105 ps with
 # 24 sinks within 30 um. Dummy loads are left out, since asking for them stopped it with CTS-0118.
 # Below a root buffer of its own the tree builder sees no clock net, so the region tree names
-# every net that it must build: the regions, the gated banks and clk_fab.
+# every net that it must build: the regions, the gated banks and clk_fab. It skips a net whose
+# driver is one of its own buffer cells, so the roots are BUFx12f.
 set nets {}
 if {$regions ne ""} {
     dict for {region root} $roots {
