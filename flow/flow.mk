@@ -20,7 +20,8 @@ VT_LIST ?= LVT RVT SLVT
 MACROS = fakeram7_64x256 fakeram_256x64
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PLACE_DENSITY ?= $(if $(filter compact,$(VARIANT)),0.72,0.60)
-CLOCK_TREE ?= stock
+# the compact L keeps the region tree of clk_smp (doc/spec.rst, Compact derivative)
+CLOCK_TREE ?= $(if $(filter compact,$(VARIANT)),region,stock)
 SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 10
 ROUTE_ADJUSTMENT ?= 0.25
