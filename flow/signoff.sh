@@ -18,7 +18,7 @@ source flow/steps.sh
 scan_shift() {
   grep -q scan_stitch.py flow/flow.mk || { echo "the flow has no scan stitch stage"; return 1; }
   [[ -x tests/scan_shift.sh ]] || { echo "tests/scan_shift.sh is missing"; return 1; }
-  tests/scan_shift.sh "$1"
+  SCAN_SHIFT_OUT="$logs/scan_shift_$2" tests/scan_shift.sh "$1"
 }
 
 # the integration tables of this build against the committed ones, under the committed file's run name
@@ -37,8 +37,8 @@ step views make views VIEW_SOURCE=7_recovered
 step signoff signoff run "signoff/$name.toml" -D build="$build" --out "$out" $flags
 step signoff_recovered signoff run "signoff/${name}_recovered.toml" -D build="$build" --out "$recovered_out" $flags
 step four_state tests/four_state.sh "build/four_state${VARIANT:+_$VARIANT}"
-step scan_shift scan_shift "$build/6_final.v"
-step scan_shift_recovered scan_shift "$build/7_recovered.v"
+step scan_shift scan_shift "$build/6_final.v" frozen
+step scan_shift_recovered scan_shift "$build/7_recovered.v" recovered
 step vt_shares openroad -python -exit flow/vt_shares.py "$build/6_final.odb"
 step vt_shares_recovered openroad -python -exit flow/vt_shares.py "$build/7_recovered.odb"
 step utilization openroad -python -exit flow/check_floorplan.py "$build/6_final.odb"

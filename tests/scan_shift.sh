@@ -4,7 +4,7 @@ set -eu
 netlist=$(realpath -m "${1:?usage: tests/scan_shift.sh NETLIST [CHAIN_ORDER]}")
 order=$(realpath -m "${2:-$(dirname "$netlist")/reports/scan_chains.txt}")
 cd "$(dirname "$0")/.."
-out=build/scan_shift
+out=${SCAN_SHIFT_OUT:-build/scan_shift}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$out"
 rm -f "$out/sim" "$out/run.log"
