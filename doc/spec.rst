@@ -529,6 +529,107 @@ chip's bumps over the block's M9 straps. The static drop is at most 3% on
 VDD and on VSS, with each table SRAM taken at 5 mW and the pattern SRAM at
 2 mW.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+``seg_channel_compact`` is the same netlist in a smaller L, for a chip that
+places four channels. It keeps the frozen netlist, the notch of 71.712 by
+88.020 um in the north-east corner, the pin edges, the 1.08 um core margin,
+the modes, clocks, port budgets and supply rules. Only the outline, the
+macro plan, the clock tree of ``clk_smp``, the bumps and the scan order
+change. ``VARIANT=compact`` selects it in every make target, and it is
+built into ``build/seg_channel_compact`` from the netlist of release 1.0.
+
+The outline is sized for 70% starting utilization. The core of the L must
+then hold (6,853 + 8,483) / 0.70 = 21,909 um2. Its height is set by the
+column of two table SRAMs under the notch: two tables of 46.8 um, the
+4.32 um gap between them, a 2 um halo above and below and the core margin
+give 104.1 um, so ``H`` is at least 88.02 + 104.1 = 192.1 um. ``H`` =
+192.240 um is the next multiple of the 1.08 um row pair, and the core area
+then gives ``W`` = 150.984 um, a multiple of the 0.648 um column pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - Compact
+   * - Die
+     - 215.136 by 176.040 um
+     - 150.984 by 192.240 um
+   * - Bounding box
+     - 37,873 um2
+     - 29,025 um2
+   * - Die area of the L
+     - 31,560 um2
+     - 22,713 um2
+   * - Core area of the L
+     - 30,720 um2
+     - 21,976 um2
+   * - Synthesized netlist over the core
+     - 49.9%
+     - 69.8%
+   * - Placed utilization held by the floorplan check
+     - 48 to 60%
+     - 68 to 80%
+
+The aspect follows from the macros. At the 1.0 aspect, a die of about 164.6
+by 176.0 um leaves 88 um under the notch, which holds one table, and an arm
+of 92.9 um above it, which cannot hold two table columns and the channel
+between them. The five tables would then need a second channel, or a column
+that reaches into the notch. A square die of about 170 um leaves 82.6 um
+under the notch, with the same problem. The taller L keeps the plan of 1.0,
+three tables in the west column and two in the east column facing one
+channel, and its east column fits under the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Change from 1.0
+   * - West column
+     - three tables from the south edge, pins east
+     - moved to the west edge, since the 35 um host strip is gone
+   * - Centre
+     - the 30 um channel with the table registers and the crosstalk sum,
+       and the ``clk_smp`` and ``smp_rst_n`` pins below it
+     - same width, 65% density in place of 50%
+   * - East column
+     - two tables under the notch, pins west
+     - moved under the notch's south edge
+   * - Arm above the west column
+     - host logic and AHB-Lite and ``frame_sync`` pins on the west edge,
+       victim, aggressor and jitter sources, and lanes 0 to 15 along the
+       notch's west edge
+     - the host logic moved from the west strip to the top of the arm
+   * - Bar east of the tables
+     - lanes 16 to 31 along the notch's south edge, the pattern SRAM in the
+       south-east corner (pins west), scan inputs and outputs on the south
+       edge
+     - the pattern SRAM moved from the north-west corner to sit beside the
+       victim source's lanes; the scan inputs moved east with it
+
+The ``clk_smp`` pin stays on the south edge below the channel, which puts
+the arm's registers up to 190 um from it. The compact derivative uses a
+region tree (``CLOCK_TREE=region``). The sinks of ``clk_smp`` are split into
+the arm above the notch's south edge, the bar east of the table columns and
+the rest of the bar, each with a root buffer at the centre of its sinks, and
+the tree builder builds one tree below each root. A part whose registers
+come out more than one buffer step (30 ps at SS) ahead of the latest part
+is delayed by buffers ahead of its root. On the same placement, at global
+route, the tree of 1.0 gave 99.3 ps of ``clk_smp`` skew at SS and 322.8 ps
+of mean insertion delay, and the region tree 50.5 ps and 267.7 ps, with half
+the hold buffers (run record 14). The parts came out within 17 ps of each
+other, so no part is delayed. The worst setup paths start in register banks
+behind clock gates, which the region tree clocks up to 20 ps after its mean.
+
+The first compact floorplan kept an 8 um host strip on the west edge beside
+the west column, with a 26 um channel. It placed at +54.1 ps, but the clock
+tree stage could not legalize six host registers after inserting 2,744 hold
+buffers in the strip (run record 14). The host logic therefore moved to the
+top of the arm and the channel went back to 30 um.
+
 Leakage recovery
 ----------------
 
