@@ -154,3 +154,12 @@ tree-study:
 	STAGE=4_cts $(OPENROAD_RUN) -log $(BUILD_DIR)/4_cts_clocks.log flow/clock_report.tcl
 	STAGE=5_1_grt $(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_grt.log flow/global_route.tcl
 	PATH_STAGE=5_1_grt PATH_COUNT=20 $(OPENROAD_RUN) flow/clock_paths.tcl > $(BUILD_DIR)/reports/5_1_grt_clock_paths.txt
+
+# the 10 worst setup paths at ss in func and hold paths at ff in both modes, from the extracted parasitics
+PATH_STAGE ?= 6_final
+.PHONY: paths
+paths:
+	PATH_STAGE=$(PATH_STAGE) PATH_CORNER=ss PATH_MODE=func $(OPENROAD_RUN) flow/worst_paths.tcl | grep -v "^\[" > $(BUILD_DIR)/reports/$(PATH_STAGE)_paths.txt
+	for mode in func shift; do \
+	  PATH_STAGE=$(PATH_STAGE) PATH_CORNER=ff PATH_MODE=$$mode $(OPENROAD_RUN) flow/worst_paths.tcl | grep -v "^\[" >> $(BUILD_DIR)/reports/$(PATH_STAGE)_paths.txt || exit 1; \
+	done
