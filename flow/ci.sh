@@ -12,8 +12,9 @@ step four_state tests/four_state.sh build/ci/four_state
 step flow make ci-flow THREADS=8
 step early signoff run signoff/seg_channel.toml --early build/seg_channel/3_1_global_place.odb --out build/ci/early
 step floorplan make check-floorplan
-step flow_compact make ci-flow VARIANT=compact THREADS=8
+# make ci exports the first build's folder, so the derivative names its own
+step flow_compact make ci-flow VARIANT=compact BUILD_DIR=build/seg_channel_compact THREADS=8
 step early_compact signoff run signoff/seg_channel_compact.toml --early build/seg_channel_compact/3_1_global_place.odb --out build/ci/early_compact
-step floorplan_compact make check-floorplan VARIANT=compact
+step floorplan_compact make check-floorplan VARIANT=compact BUILD_DIR=build/seg_channel_compact
 
 summary

@@ -95,20 +95,42 @@ then came out the same as the main build's at 8 threads.
    * - Global route overflow
      - 0
      - 0
+   * - Cells after global route
+     - 55,480
+     - 51,525
    * - Setup and hold after global route
-     - STOCK_GRT
+     - -60.4 ps (10 endpoints), +10.0 ps
      - +16.1 ps, +10.0 ps
+   * - Time of the global route stage
+     - 88 minutes at 6 threads
+     - 14 minutes at 8 threads
 
-By part of the L, after global route with the region tree
-(``reports/5_1_grt_clock_paths.txt``), in ps at SS:
+By part of the L, after global route, in ps at SS (``runs/compact/``
+holds both lists of the 20 worst paths with these tables):
 
 .. code-block:: text
 
+   tree of 1.0
+   part      sinks     mean earliest   latest   spread
+   east       3030    331.4    270.3    372.7    102.5
+   arm        3744    328.3    310.8    351.0     40.1
+   west       1953    354.0    278.1    384.1    106.0
+   gated       659    320.8    270.3    339.8     69.5
+
+   region tree
    part      sinks     mean earliest   latest   spread
    east       3030    266.0    253.9    291.3     37.4
    arm        3744    268.9    260.1    275.4     15.3
    west       1953    263.9    245.1    276.2     31.2
    gated       659    273.7    245.1    291.3     46.2
+
+The tree of 1.0 spreads the bar's registers over more than 100 ps, in both
+the east part and the west part. Setup, +25.2 ps after its clock tree
+stage, was -60.4 ps after global route and its repairs, and the cause was
+not traced further. Its 20 worst paths after global route start at
+``gen_group[2].u_group.gen_lane[6].u_lane.crosstalk_q2[5]_reg`` (-60.4 ps,
+with a 27 ps late launch), the frame sync into the pattern SRAM (-5.8 ps,
+91 ps of skew) and the register bank's read mux (-4.5 ps, 33 ps of skew).
 
 The 20 worst setup paths after global route with the region tree all but
 one start at ``u_regbank.cfg_jit_shift[1]_reg``, a register behind a clock

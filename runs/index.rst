@@ -149,3 +149,33 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      - 52,091
      - 8,074
+   * - :doc:`14_compact_floorplan`, attempt 1
+     - f1487a9 (compact)
+     - clock tree stage, stopped in legalization
+     - +54.1 (placement)
+     - 0
+     - +0.0 (placement)
+     - not routed
+     - not routed
+     - 48,863 (placement)
+     - 74.1% with macros
+   * - :doc:`14_compact_floorplan`, attempt 2, tree of 1.0
+     - 49be659 (compact)
+     - global route
+     - -60.4
+     - -443.1
+     - +10.0
+     - 0
+     - not routed
+     - 55,480
+     - 76.9% with macros
+   * - :doc:`14_compact_floorplan`, attempt 2, region tree
+     - 03f4da6 (compact)
+     - global route
+     - +16.1
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 51,525
+     - 75.6% with macros

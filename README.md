@@ -12,7 +12,9 @@ block is hardened in ASAP7 at SS, 0.63 V, 100 C, as one flat level on an
 L-shaped outline whose cut-out north-east corner holds the DAC's retiming
 block. After sign-off a leakage-recovery ECO swaps every cell that has
 slack to spare to a higher threshold voltage of the same footprint, and the
-recovered design is the one handed to chip integration.
+recovered design is the one handed to chip integration. Release 1.1 adds
+`seg_channel_compact`, the same netlist on an L of 70% starting utilization
+instead of 50%, signed off and leakage-recovered beside release 1.0.
 
 ![Recovered layout](runs/recovered.png)
 
