@@ -1,5 +1,7 @@
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/5_route.odb
+# the routed database, or the hold ECO's where a variant has one
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_route"}]
+read_db $::env(BUILD_DIR)/$routed.odb
 read_corners
 kit_settings
 

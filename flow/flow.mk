@@ -29,7 +29,7 @@ ROUTE_ITERATIONS ?= 64
 ROUTE_SETUP_LIMIT ?= -20
 
 export DESIGN VARIANT THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS PLACE_DENSITY
-export CLOCK_TREE SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_LIMIT
+export ECO_ROUTED_HOLD_MARGIN CLOCK_TREE SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_LIMIT
 
 STAGE = flow/stage.sh
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -39,7 +39,7 @@ SDC_FILES = $(SDC_FILE) $(FLOW_SDC)
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 
-.PHONY: synth floorplan global-place place cts route final views ci-flow check-floorplan signoff
+.PHONY: synth floorplan global-place place cts route route-eco final views ci-flow check-floorplan signoff
 
 ifeq ($(VARIANT),)
 synth:
@@ -88,10 +88,24 @@ route: cts
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/detail_route.tcl" \
 	  $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/kit.tcl
 
-final: route
+# The compact derivative's routed database missed hold at ff by 2.2 ps at one scan input, so its
+# hold buffers are added by an ECO on the routed database (run record 15).
+ECO_ROUTED_HOLD_MARGIN ?= 5
+ifeq ($(VARIANT),compact)
+ROUTED = 5_2_hold
+route-eco: route
+	@STAGE_SETTINGS="ECO_ROUTED_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_2_hold.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_hold.log eco/hold.tcl" \
+	  $(BUILD_DIR)/5_route.odb eco/hold.tcl flow/kit.tcl $(FLOW_SDC)
+else
+ROUTED = 5_route
+route-eco: route
+endif
+
+final: route-eco
 	@STAGE=6_final $(STAGE) $(BUILD_DIR)/6_final.odb \
-	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/final.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/6_final_clocks.log flow/clock_report.tcl" \
-	  $(BUILD_DIR)/5_route.odb flow/final.tcl flow/clock_report.tcl flow/report.tcl flow/kit.tcl $(SDC_FILES)
+	  "ROUTED=$(ROUTED) $(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/final.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/6_final_clocks.log flow/clock_report.tcl" \
+	  $(BUILD_DIR)/$(ROUTED).odb flow/final.tcl flow/clock_report.tcl flow/report.tcl flow/kit.tcl $(SDC_FILES)
 	@$(STAGE) $(BUILD_DIR)/6_final.gds \
 	  "$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds && $(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.png" \
 	  $(BUILD_DIR)/6_final.def flow/stream.py flow/layout_image.py
