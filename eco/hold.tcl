@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -setup_margin 0
+repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -setup_margin 0.0
 detailed_placement
 
 # every net of a new buffer is routed again

@@ -27,6 +27,7 @@ HOLD_MARGIN ?= 10
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
 ROUTE_SETUP_LIMIT ?= -20
+ECO_ROUTED_HOLD_MARGIN ?= 5.0
 
 export DESIGN VARIANT THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS PLACE_DENSITY
 export ECO_ROUTED_HOLD_MARGIN CLOCK_TREE SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_LIMIT
@@ -90,7 +91,6 @@ route: cts
 
 # The compact derivative's routed database missed hold at ff by 2.2 ps at one scan input, so its
 # hold buffers are added by an ECO on the routed database (run record 15).
-ECO_ROUTED_HOLD_MARGIN ?= 5
 ifeq ($(VARIANT),compact)
 ROUTED = 5_2_hold
 route-eco: route
