@@ -6,61 +6,49 @@ kit_settings
 # extracted parasitics of the routed database, one rule set for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/5_2_hold_before.spef
+write_spef $::env(BUILD_DIR)/5_2_hold.spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_2_hold_before.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/5_2_hold.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Only the hold buffers and their nets may move, so every placed cell is locked first.
-set block [ord::get_db_block]
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# A hold buffer would need the whole block routed again, which took as long as the first
+# detailed route. Each register that misses the margin at ff instead gets its leaf clock
+# buffer swapped to the SLVT flavour of the same footprint, which clocks it earlier and
+# leaves every wire as routed.
+set margin $::env(ECO_ROUTED_HOLD_MARGIN)
+set db [ord::get_db]
+set swapped {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    if {[get_property [$path_end pin] is_port]} {
+        error "hold misses the margin at the port [get_full_name [$path_end pin]]"
+    }
+    set register [get_cells -of_objects [$path_end pin]]
+    set clock [get_pins -quiet [get_full_name $register]/CLK]
+    if {[llength $clock] != 1} {
+        error "[get_full_name $register] has no clock pin CLK"
+    }
+    set leaf [[[sta::sta_to_db_pin $clock] getNet] getFirstOutput]
+    set buffer [$leaf getInst]
+    set name [[$buffer getMaster] getName]
+    if {![regexp {^(BUF\w+_ASAP7_75t_)(L|R|SL)$} $name -> base flavour]} {
+        error "the clock of [get_full_name $register] comes from $name, not a clock buffer"
+    }
+    if {$flavour ne "SL"} {
+        $buffer swapMaster [$db findMaster ${base}SL]
+        lappend swapped [$buffer getName]
+        puts [format "hold %.1f ps at %s: %s to %sSL" [sta::time_sta_ui [$path_end slack]] \
+            [get_full_name [$path_end pin]] [$buffer getName] $base]
     }
 }
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -setup_margin 0.0
-detailed_placement
+puts "hold ECO: [llength $swapped] leaf clock buffers swapped"
 
-# every net of a new buffer is routed again
-set touched {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-        $inst setPlacementStatus [dict get $before [$inst getName]]
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
+# the result, with both modes in the flow's constraints
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "hold ECO: worst hold %.1f ps, worst setup %.1f ps" $hold $setup]
+if {$hold < 0 || $setup < 0} {
+    error "the hold ECO leaves hold at $hold ps and setup at $setup ps"
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets routed again"
-global_route -end_incremental
-check_placement -verbose
-
-set fill {}
-foreach vt $::env(VT_LIST) {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill ${name}_ASAP7_75t_[string map {VT ""} $vt]
-    }
-}
-filler_placement $fill
-global_connect
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $::env(BUILD_DIR)/reports/5_2_hold_drc.rpt -verbose 1
-check_antennas -report_file $::env(BUILD_DIR)/reports/5_2_hold_antennas.txt
 write_db $::env(BUILD_DIR)/5_2_hold.odb

@@ -89,12 +89,12 @@ route: cts
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/detail_route.tcl" \
 	  $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/kit.tcl
 
-# The compact derivative's routed database missed hold at ff by 2.2 ps at one scan input, so its
-# hold buffers are added by an ECO on the routed database (run record 15).
+# The compact derivative's routed database missed hold at ff by 2.2 ps at one scan input, so an ECO
+# on the routed database clocks the registers that miss the margin earlier (run record 15).
 ifeq ($(VARIANT),compact)
 ROUTED = 5_2_hold
 route-eco: route
-	@STAGE_SETTINGS="ECO_ROUTED_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_2_hold.odb \
+	@STAGE_SETTINGS="ECO_ROUTED_HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/5_2_hold.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_hold.log eco/hold.tcl" \
 	  $(BUILD_DIR)/5_route.odb eco/hold.tcl flow/kit.tcl $(FLOW_SDC)
 else
