@@ -95,7 +95,7 @@ ifeq ($(VARIANT),compact)
 ROUTED = 5_2_hold
 route-eco: route
 	@STAGE_SETTINGS="ECO_ROUTED_HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/5_2_hold.odb \
-	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_hold.log eco/hold.tcl" \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_hold.log eco/hold.tcl && HOLD_SWAPS_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_hold_apply.log eco/hold.tcl" \
 	  $(BUILD_DIR)/5_route.odb eco/hold.tcl flow/kit.tcl $(FLOW_SDC)
 else
 ROUTED = 5_route
