@@ -624,6 +624,19 @@ the hold buffers (run record 14). The parts came out within 17 ps of each
 other, so no part is delayed. The worst setup paths start in register banks
 behind clock gates, which the region tree clocks up to 20 ps after its mean.
 
+The routed database of the compact derivative goes through a hold ECO
+(``eco/hold.tcl``, stage ``5_2_hold``) before the final stage. A register
+whose hold slack at FF, in the flow's constraints with extracted parasitics,
+is under 5 ps is clocked earlier: the lowest clock buffer above it that is
+not SLVT yet is swapped to the SLVT flavour of the same footprint, one level
+more in each of up to four rounds. Drivers within 2% of their slew limit at
+SS are swapped to SLVT too. The swaps are chosen in one session and applied
+in a second one to the routed database as it was, because extraction drops
+the router's patches from the database. No wire changes, and the ECO fails
+unless hold and setup are both met after it. Hold buffers were tried first,
+but the incremental detailed route after two of them routed the whole block
+again.
+
 The first compact floorplan kept an 8 um host strip on the west edge beside
 the west column, with a 26 um channel. It placed at +54.1 ps, but the clock
 tree stage could not legalize six host registers after inserting 2,744 hold

@@ -61,6 +61,57 @@ their typical-only views and are estimates.
 
 Run 13 is recorded in `runs/13_leakage_recovery.rst`.
 
+## Compact derivative
+
+![Compact placement](runs/compact/placed.png)
+
+`seg_channel_compact` is the frozen netlist on a smaller L, for a chip that
+places four channels. It keeps the notch of 71.712 by 88.020 um, the pin
+edges, the modes, clocks, port budgets, supply rules and full scan, and
+changes the outline (150.984 by 192.240 um), the macro plan, the `clk_smp`
+tree, the bumps and the scan order (specification, Floorplan, Compact
+derivative). The three table SRAMs of the west column stand at the west
+edge and the two of the east column under the notch, with the 30 um
+crosstalk channel between them. The host logic sits at the top of the arm,
+and the pattern SRAM in the south-east corner. `clk_smp` has a region tree,
+with one root for the arm and one for each part of the bar. The picture is
+the placement of run 14 (standard cells by Vt, as above);
+`runs/compact/congestion_grt.png` shows its global route.
+
+The derivative is not signed off yet. Run 15 built it from a clean build
+folder to GDS, with a hold ECO on the routed database, and both sign-off
+runs of that database failed (runs/15_compact_closing.rst). Its first hold
+ECO wrote the database after extraction, which drops the router's patches,
+so DRC, the routing check and the GDS wire check failed, and it left hold at
+-0.47 ps and two pins 0.8 ps over their slew limit. The ECO is fixed in
+commit 0327bf8, and the sign-off of its database had not finished when
+this README was written. Each miss stands in `signoff/pending`.
+
+Figures of run 15, on the database of the first hold ECO (commit 1ec5df3),
+from `signoff run --record` of both configurations. Limits are those of
+`seg_channel`, with the outline bounded by the derivative's own goal.
+
+| Target | Limit | Recovered derivative | Run, commit |
+|---|---|---|---|
+| Samples per cycle | 32 | 32 | run 15, bench `workload` |
+| Latency, frame sync to first sample | 13 cycles at most | 10 | run 15, bench `workload` |
+| Die outline | 29,250 um2 bounding box at most | 150.984 by 192.240 um, 29,025 um2, notch 71.712 by 88.020 um | runs 14 and 15, f1487a9 |
+| Utilization over the L | 70% at the start | 69.8% synthesized, 75.6% routed | run 15 |
+| Setup, `func`, SS | met | +6.5 ps (frozen +9.2 ps) | run 15, 1ec5df3 |
+| Hold, `func`, FF | met | +2.9 ps (frozen -0.47 ps, open) | run 15, 1ec5df3 |
+| Hold, `shift`, FF | met | +3.4 ps (frozen +0.2 ps) | run 15, 1ec5df3 |
+| Slew at SS | 320 ps | 320.8 ps at two pins (open) | run 15, 1ec5df3 |
+| DRC, routing check, GDS wires | clean | failed, router's patches dropped by the first hold ECO (open) | run 15, 1ec5df3 |
+| SLVT and RVT shares, routed | 32% at most, 35% at least | 2.7%, 89.7% (frozen 14.0%, 60.5%) | run 15 |
+| Leakage at TT, workload | under 0.920 mW | 0.806 mW (frozen 0.923 mW) | run 15, 1ec5df3 |
+| Static IR drop, VDD and VSS | 3% | 1.14%, 2.58% | run 15 |
+| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on both netlists | run 15 |
+| `clk_smp` skew at SS | | 70.4 ps in sign-off (50.5 ps at the flow's clock tree stage) | run 15 |
+
+The derivative saves 8,848 um2 of bounding box per channel against release
+1.0 (37,873 to 29,025 um2, 23%), and 35,392 um2 on a chip of four channels.
+The die area of the L falls from 31,560 to 22,713 um2.
+
 ## RTL freeze
 
 The RTL is frozen at commit e63d4e5. Its last three changes each answered a
@@ -75,31 +126,55 @@ database to them.
 
 ## Status
 
-Release 1.0 is commit 09557d5, tagged `v1.0`. Its figures are those of the
-targets table above: run 13, whose release run (`flow/signoff.sh` of
-09557d5 with `--release`) gave SIGNOFF PASS for both `seg_channel` (28
-checks passed) and `seg_channel_recovered` (29 checks passed), with nothing
-pending, and passed all 15 of its steps. Both designs are signed off. The
-project's own checks passed on both databases: scan shift through all 32
-chains, the four-state simulation at the shortest resets, the routed Vt
-shares, the floorplan check, leakage at SS, and the integration tables
-remade from the build and compared with the committed ones.
+Release 1.0 is commit 09557d5, tagged `v1.0`, on the 50% outline. Its
+figures are those of the first targets table: run 13, whose release run
+(`flow/signoff.sh` of 09557d5 with `--release`) gave SIGNOFF PASS for
+`seg_channel` and `seg_channel_recovered`. The release run of 1.1 repeated
+it from this checkout at commit b177a82, with the lock beside it: SIGNOFF
+PASS for `seg_channel` (29 checks passed, `lock` among them) and
+`seg_channel_recovered` (30 passed, `lock` and `frozen` among them), and 15
+of 15 steps passed. The frozen design's stages were skipped on their
+unchanged inputs, apart from the clock tree stage, whose script had gained
+the region tree and which gave a byte-identical database. The project's own
+checks passed on both databases: scan shift through all 32 chains, the
+four-state simulation at the shortest resets, the routed Vt shares, the
+floorplan check, leakage at SS, and the integration tables remade from the
+build and compared with the committed ones.
+
+Release 1.1 is this commit's state: release 1.0 as above, and the compact
+derivative's flow, configurations, documents and run records, with the
+derivative itself still open (section Compact derivative). The `v1.1` tag
+is not set, since the derivative is not signed off.
+
+Tags are kept only in this repository's own clone. Where a tag is missing,
+the commit that this section names is the record of the release.
+
 `signoff/pending` is empty. The hand-off views and what the chip needs to
-integrate the block are in `doc/integration.rst`.
+integrate either block are in `doc/integration.rst`.
 
 Open:
 
-- Hold margin is thin. Hold at FF is +1.7 ps in both modes, at `scan_in[5]`,
-  against the 10 ps that the flow repaired to at global route. Detailed
-  routing took about 8 ps of it (runs/10_closing_run.rst), and the ECO keeps
-  it from getting worse but does not repair it.
+- Hold margin is thin on both outlines. Release 1.0 has +1.7 ps at FF in
+  both modes, at `scan_in[5]`, against the 10 ps that the flow repaired to
+  at global route. Detailed routing took about 8 ps of it
+  (runs/10_closing_run.rst), and the leakage ECO keeps it from getting worse
+  but does not repair it.
+- The compact derivative is not signed off (section Compact derivative and
+  `signoff/pending`), and its release runs were not made. Its hold at FF
+  rests on SLVT clock buffers of the hold ECO, and a scan input whose first
+  flop is clocked 26.6 ps after the reference register.
+- Code repeated in this release: the extraction block of `eco/hold.tcl`
+  and `flow/final.tcl`, the parts of the L in `flow/cts.tcl` and
+  `flow/clock_paths.tcl`, and the database checks of `flow/bumps.py` and
+  `flow/congestion_image.py`. The stage scripts were left as they are so
+  that release 1.0 rebuilds the same databases.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
   during PRBS frames, which no port shows and the specification does not
   forbid (specification, Verification).
-- The `clk_smp` tree was not redesigned for the L. The worst setup paths at
-  SS run into the lanes' interpolation, the jitter delay line and the
-  crosstalk sum, and these also hold the SLVT cells that the ECO could not
-  swap.
+- The worst setup paths at SS of release 1.0 run into the lanes'
+  interpolation, the jitter delay line and the crosstalk sum, and these also
+  hold the SLVT cells that the ECO could not swap. The `clk_smp` tree of 1.0
+  was left as it is; the region tree is used only by the derivative.
 - The hand-off views have been checked only against the block itself. No
   chip-level tool has read them, and the timing models were not compared
   with a chip's flat timing. The LEF has no overlap layer (the kit's
@@ -116,8 +191,9 @@ The test command, which CI runs:
 
 It regenerates the bench cases from the model and compares them, runs
 `signoff run signoff/seg_channel.toml --only lock,design,bench,coverage,mutants`,
-the four-state simulation, the flow through global placement, the early
-sign-off on the placed database, and the floorplan check. Other targets:
+the four-state simulation, and for each outline the flow through global
+placement, the early sign-off on the placed database and the floorplan
+check. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final` (the frozen design's database, DEF, netlist, SPEF and GDS),
 `make recover` (the leakage ECO on that database, which writes
@@ -131,7 +207,18 @@ chains, the four-state run, the routed Vt shares, utilization over the L,
 and leakage at SS). Stages write to `build/seg_channel/` and rerun only when
 the content of their inputs changes. On 8 threads the frozen design takes
 45 to 110 minutes to GDS, most of it in detailed routing, the ECO about 12
-minutes and each sign-off run 15 to 18 (run 13).
+minutes and each sign-off run 15 to 25 (runs 13 and 15).
+
+`VARIANT=compact` selects the compact derivative in every target, for
+example `make signoff VARIANT=compact`. It builds into
+`build/seg_channel_compact/` from the netlist that release 1.0 synthesizes
+in `build/seg_channel/` (`SYNTH_BUILD_DIR` names another), adds the hold ECO
+on the routed database (`5_2_hold`), and signs off with
+`signoff/seg_channel_compact.toml` and
+`signoff/seg_channel_compact_recovered.toml`. `make tree-study` builds a
+clock tree (`CLOCK_TREE=stock` or `region`) and global route on a placed
+database copied into a folder of its own, and `make paths` writes the worst
+paths of a routed or recovered database.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
@@ -150,6 +237,6 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `tests/` | generated bench cases with their generator, own check scripts (four-state, scan shift) |
 | `constraints/` | one SDC for each mode |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS and view stages, CI and sign-off steps |
-| `eco/` | leakage-recovery ECO on the routed database |
-| `signoff/` | sign-off configurations of the frozen and the recovered design, their shared part, the locked limits and the pending list |
-| `runs/` | table of runs and their records |
+| `eco/` | leakage-recovery ECO on the routed database, and the compact derivative's hold ECO |
+| `signoff/` | sign-off configurations of the frozen and the recovered design of both outlines, their shared part, the generated bump patterns, the locked limits and the pending list |
+| `runs/` | table of runs and their records, pictures and path lists (`runs/compact/` for the derivative) |
