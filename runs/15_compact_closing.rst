@@ -116,4 +116,35 @@ register under the margin gets the lowest clock buffer above it that is
 not SLVT yet swapped, one level more in each of up to four rounds, and
 drivers within 2% of their slew limit at SS are swapped too.
 
-SECOND_RESULT
+It made seven swaps. The one scan input needed four levels of the east
+part's tree, which clocks that part about 6 ps earlier at FF, and the two
+drivers near their slew limit were a buffer and a table register:
+
+.. code-block:: text
+
+   round 0, hold -2.2 ps at gen_group[2].u_group.gen_lane[2].u_lane.level_y_q[7]_reg/SI: clkbuf_leaf_90_clknet_root_east7169_regs BUFx8_ASAP7_75t_SL
+   round 1, hold 0.1 ps at gen_group[2].u_group.gen_lane[2].u_lane.level_y_q[7]_reg/SI: clkbuf_5_21_0_clknet_root_east7169_regs BUFx12_ASAP7_75t_SL
+   round 2, hold 2.6 ps at gen_group[2].u_group.gen_lane[2].u_lane.level_y_q[7]_reg/SI: clkbuf_2_2_0_clknet_root_east7169_regs BUFx12_ASAP7_75t_SL
+   round 3, hold 4.5 ps at gen_group[2].u_group.gen_lane[2].u_lane.level_y_q[7]_reg/SI: clkbuf_0_clknet_root_east7169_regs BUFx12_ASAP7_75t_SL
+   slew 320.84 ps at _80937_/B: place6000 BUFx6f_ASAP7_75t_SL
+   slew 316.68 ps at place5397/A: {u_xtalk_tables.words\[87\]_reg} SDFHx1_ASAP7_75t_SL
+   hold ECO: 7 swaps, worst hold 5.9 ps, worst setup 9.2 ps
+
+The final stage of that database reads +9.2 ps of setup at SS and +5.2 ps of
+hold at FF, and its DEF has 88,704 patches (``RECT``), as many as release
+1.0's.
+
+The sign-off of that database, run from this checkout with the lock beside
+it and ``--record`` (``build/signoff/seg_channel_compact_2``), passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first run on the same database, started before the pending list was
+emptied, failed only on the pending rows under which nothing failed any
+more. Sign-off read setup +9.2 ps at SS in func, hold +5.4 ps at FF in func
+and +4.7 ps in shift, 74.4 ps of ``clk_smp`` skew, 2.58% of IR drop (VSS),
+and 0.923 mW of leakage at TT.
+
+RECOVERED_SIGNOFF

@@ -16,6 +16,23 @@ seg_channel,setup_slack_ns,0.016857
 seg_channel,synth_cells,47776
 seg_channel,timed_endpoints,38758
 seg_channel,wire_length_um,460100
+seg_channel_compact,bench_latency_cycles,10
+seg_channel_compact,bench_samples_per_cycle,32
+seg_channel_compact,bench_workload_end_ns,22585
+seg_channel_compact,bench_workload_start_ns,18488
+seg_channel_compact,cell_area_um2,8045.46
+seg_channel_compact,core_area_um2,28288.5
+seg_channel_compact,die_area_um2,29025.2
+seg_channel_compact,excepted_endpoints,200
+seg_channel_compact,exceptions,10
+seg_channel_compact,hold_slack_ns,0.004746
+seg_channel_compact,max_delays_ns,1
+seg_channel_compact,period_ns,1
+seg_channel_compact,power_mw,65.0737
+seg_channel_compact,setup_slack_ns,0.009162
+seg_channel_compact,synth_cells,47776
+seg_channel_compact,timed_endpoints,38758
+seg_channel_compact,wire_length_um,439659
 seg_channel_recovered,bench_latency_cycles,10
 seg_channel_recovered,bench_samples_per_cycle,32
 seg_channel_recovered,bench_workload_end_ns,22585

@@ -78,18 +78,14 @@ with one root for the arm and one for each part of the bar. The picture is
 the placement of run 14 (standard cells by Vt, as above);
 `runs/compact/congestion_grt.png` shows its global route.
 
-The derivative is not signed off yet. Run 15 built it from a clean build
-folder to GDS, with a hold ECO on the routed database, and both sign-off
-runs of that database failed (runs/15_compact_closing.rst). Its first hold
-ECO wrote the database after extraction, which drops the router's patches,
-so DRC, the routing check and the GDS wire check failed, and it left hold at
--0.47 ps and two pins 0.8 ps over their slew limit. The ECO is fixed in
-commit 0327bf8, and the sign-off of its database had not finished when
-this README was written. Each miss stands in `signoff/pending`.
-
-Figures of run 15, on the database of the first hold ECO (commit 1ec5df3),
-from `signoff run --record` of both configurations. Limits are those of
-`seg_channel`, with the outline bounded by the derivative's own goal.
+Run 15 built the derivative from a clean build folder to GDS, with a hold
+ECO on the routed database that swaps clock buffers to SLVT and changes no
+wire (runs/15_compact_closing.rst). The first version of that ECO dropped
+the router's patches and failed sign-off; the version of commit 0327bf8 is
+signed off. Figures of run 15 with the ECO of 0327bf8, from
+`signoff run --record` of both configurations, run from this checkout at
+commit @COMMIT@ with the lock beside it. Limits are those of `seg_channel`,
+with the outline bounded by the derivative's own goal.
 
 | Target | Limit | Recovered derivative | Run, commit |
 |---|---|---|---|
