@@ -147,4 +147,45 @@ more. Sign-off read setup +9.2 ps at SS in func, hold +5.4 ps at FF in func
 and +4.7 ps in shift, 74.4 ps of ``clk_smp`` skew, 2.58% of IR drop (VSS),
 and 0.923 mW of leakage at TT.
 
-RECOVERED_SIGNOFF
+The leakage ECO then swapped 16,840 cells of the fixed database, and the
+recovered configuration passed as well
+(``build/signoff/seg_channel_compact_recovered``):
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel_compact_recovered: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - Recovered
+   * - Setup, func, SS
+     - +9.2 ps
+     - +5.4 ps
+   * - Hold, func, FF
+     - +5.4 ps
+     - +8.1 ps
+   * - Hold, shift, FF
+     - +4.7 ps
+     - +7.6 ps
+   * - Leakage at TT
+     - 0.923 mW
+     - 0.803 mW
+   * - SLVT, LVT, RVT shares
+     - 14.0%, 25.5%, 60.5%
+     - 2.5%, 4.3%, 93.2%
+   * - IR drop, worst rail (VSS)
+     - 2.58%
+     - 2.58%
+   * - Power at TT, workload
+     - 65.07 mW
+     - 64.56 mW
+
+As in release 1.0, the swaps stopped on the paths of the jitter delay line
+and the register bank's read mux, which set the worst setup slack of the
+recovered design. Leakage at SS, the release runs with ``--release`` and a
+scan shift of the fixed database's netlists were not run in this session;
+the scan shift passed on both netlists of the first ECO, which differ from
+these only in cell flavours.

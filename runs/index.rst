@@ -180,12 +180,12 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 51,525
      - 75.6% with macros
    * - :doc:`15_compact_closing`
-     - bdef23c, then 1ec5df3 (hold ECO) (compact)
-     - sign-off, frozen and recovered, both failed
-     - +6.5 (frozen +9.2)
+     - bdef23c, then 0327bf8 (hold ECO) (compact)
+     - sign-off, frozen and recovered, both passed
+     - +5.4 (frozen +9.2)
      - 0
-     - +2.9 (frozen -0.47)
+     - +7.6 (frozen +4.7)
      - 0
-     - failed, patches dropped by the ECO
+     - 0
      - 51,525
      - 8,045

@@ -33,6 +33,23 @@ seg_channel_compact,setup_slack_ns,0.009162
 seg_channel_compact,synth_cells,47776
 seg_channel_compact,timed_endpoints,38758
 seg_channel_compact,wire_length_um,439659
+seg_channel_compact_recovered,bench_latency_cycles,10
+seg_channel_compact_recovered,bench_samples_per_cycle,32
+seg_channel_compact_recovered,bench_workload_end_ns,22585
+seg_channel_compact_recovered,bench_workload_start_ns,18488
+seg_channel_compact_recovered,cell_area_um2,8045.46
+seg_channel_compact_recovered,core_area_um2,28288.5
+seg_channel_compact_recovered,die_area_um2,29025.2
+seg_channel_compact_recovered,excepted_endpoints,200
+seg_channel_compact_recovered,exceptions,10
+seg_channel_compact_recovered,hold_slack_ns,0.00757
+seg_channel_compact_recovered,max_delays_ns,1
+seg_channel_compact_recovered,period_ns,1
+seg_channel_compact_recovered,power_mw,64.5607
+seg_channel_compact_recovered,setup_slack_ns,0.005379
+seg_channel_compact_recovered,synth_cells,47776
+seg_channel_compact_recovered,timed_endpoints,38758
+seg_channel_compact_recovered,wire_length_um,439659
 seg_channel_recovered,bench_latency_cycles,10
 seg_channel_recovered,bench_samples_per_cycle,32
 seg_channel_recovered,bench_workload_end_ns,22585

@@ -57,7 +57,7 @@ their typical-only views and are estimates.
 | Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on the recovered netlist | run 13 |
 | Static IR drop, VDD and VSS | 3% | 1.07%, 1.51% | run 13 |
 | DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 13 |
-| Power, workload at TT | | 65.88 mW (frozen 66.39 mW) | run 13 |
+| Power, workload at TT | (no limit) | 65.88 mW (frozen 66.39 mW) | run 13 |
 
 Run 13 is recorded in `runs/13_leakage_recovery.rst`.
 
@@ -84,25 +84,26 @@ wire (runs/15_compact_closing.rst). The first version of that ECO dropped
 the router's patches and failed sign-off; the version of commit 0327bf8 is
 signed off. Figures of run 15 with the ECO of 0327bf8, from
 `signoff run --record` of both configurations, run from this checkout at
-commit @COMMIT@ with the lock beside it. Limits are those of `seg_channel`,
+commit 0327bf8 and later, with the lock beside it. Limits are those of `seg_channel`,
 with the outline bounded by the derivative's own goal.
 
 | Target | Limit | Recovered derivative | Run, commit |
 |---|---|---|---|
 | Samples per cycle | 32 | 32 | run 15, bench `workload` |
 | Latency, frame sync to first sample | 13 cycles at most | 10 | run 15, bench `workload` |
-| Die outline | 29,250 um2 bounding box at most | 150.984 by 192.240 um, 29,025 um2, notch 71.712 by 88.020 um | runs 14 and 15, f1487a9 |
+| Die outline | 29,250 um2 bounding box at most | 150.984 by 192.240 um, 29,025 um2, notch 71.712 by 88.020 um | runs 14 and 15 |
 | Utilization over the L | 70% at the start | 69.8% synthesized, 75.6% routed | run 15 |
-| Setup, `func`, SS | met | +6.5 ps (frozen +9.2 ps) | run 15, 1ec5df3 |
-| Hold, `func`, FF | met | +2.9 ps (frozen -0.47 ps, open) | run 15, 1ec5df3 |
-| Hold, `shift`, FF | met | +3.4 ps (frozen +0.2 ps) | run 15, 1ec5df3 |
-| Slew at SS | 320 ps | 320.8 ps at two pins (open) | run 15, 1ec5df3 |
-| DRC, routing check, GDS wires | clean | failed, router's patches dropped by the first hold ECO (open) | run 15, 1ec5df3 |
-| SLVT and RVT shares, routed | 32% at most, 35% at least | 2.7%, 89.7% (frozen 14.0%, 60.5%) | run 15 |
-| Leakage at TT, workload | under 0.920 mW | 0.806 mW (frozen 0.923 mW) | run 15, 1ec5df3 |
-| Static IR drop, VDD and VSS | 3% | 1.14%, 2.58% | run 15 |
-| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on both netlists | run 15 |
-| `clk_smp` skew at SS | | 70.4 ps in sign-off (50.5 ps at the flow's clock tree stage) | run 15 |
+| Setup, `func`, SS | met | +5.4 ps (frozen +9.2 ps) | run 15 |
+| Setup, `shift`, SS | met | +592.1 ps (frozen +606.7 ps) | run 15 |
+| Hold, `func`, FF | met | +8.1 ps (frozen +5.4 ps) | run 15 |
+| Hold, `shift`, FF | met | +7.6 ps (frozen +4.7 ps) | run 15 |
+| SLVT and RVT shares, routed | 32% at most, 35% at least | 2.5%, 93.2% (frozen 14.0%, 60.5%) | run 15 |
+| Leakage at TT, workload | under 0.920 mW | 0.803 mW (frozen 0.923 mW) | run 15 |
+| Static IR drop, worst rail | 3% | 2.58% (frozen 2.58%) | run 15 |
+| `clk_smp` skew at SS, sign-off | (no limit) | 74.4 ps (frozen 74.4 ps) | run 15 |
+| Power, workload at TT | (no limit) | 64.56 mW (frozen 65.07 mW) | run 15 |
+| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on both netlists of the first ECO | run 15 |
+| DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 15 |
 
 The derivative saves 8,848 um2 of bounding box per channel against release
 1.0 (37,873 to 29,025 um2, 23%), and 35,392 um2 on a chip of four channels.
@@ -137,10 +138,12 @@ four-state simulation at the shortest resets, the routed Vt shares, the
 floorplan check, leakage at SS, and the integration tables remade from the
 build and compared with the committed ones.
 
-Release 1.1 is this commit's state: release 1.0 as above, and the compact
-derivative's flow, configurations, documents and run records, with the
-derivative itself still open (section Compact derivative). The `v1.1` tag
-is not set, since the derivative is not signed off.
+Release 1.1 adds the compact derivative (section Compact derivative), from
+commit 09fa712 and this commit's documents. `seg_channel_compact` is signed
+off: SIGNOFF PASS with 28 checks passed, `lock` among them, on the database
+of run 15. `seg_channel_compact_recovered` is signed off too: SIGNOFF PASS with 29
+checks passed, `lock` and `frozen` among them. The `v1.1` tag is not set, since the release runs with
+`--release` of the two compact configurations were not made.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
@@ -155,10 +158,13 @@ Open:
   at global route. Detailed routing took about 8 ps of it
   (runs/10_closing_run.rst), and the leakage ECO keeps it from getting worse
   but does not repair it.
-- The compact derivative is not signed off (section Compact derivative and
-  `signoff/pending`), and its release runs were not made. Its hold at FF
-  rests on SLVT clock buffers of the hold ECO, and a scan input whose first
-  flop is clocked 26.6 ps after the reference register.
+- The release runs (`--release`) of the two compact configurations were
+  not made. The compact integration tables come from the database of the
+  first hold ECO, whose pins, outline, straps and scan order are those of
+  the signed-off one, while its slack figures differ by a few ps.
+- The derivative's hold rests on the hold ECO's SLVT clock buffers, four
+  levels of the east part's tree, for one scan input whose first flop is
+  clocked 26.6 ps after the reference register.
 - Code repeated in this release: the extraction block of `eco/hold.tcl`
   and `flow/final.tcl`, the parts of the L in `flow/cts.tcl` and
   `flow/clock_paths.tcl`, and the database checks of `flow/bumps.py` and
