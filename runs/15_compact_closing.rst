@@ -183,9 +183,11 @@ recovered configuration passed as well
      - 65.07 mW
      - 64.56 mW
 
-As in release 1.0, the swaps stopped on the paths of the jitter delay line
-and the register bank's read mux, which set the worst setup slack of the
-recovered design. Leakage at SS, the release runs with ``--release`` and a
+The units whose paths stopped the swaps are those left within a few ps of
+the 5 ps setup margin in the ECO's own final report (``7_recovered.log``):
+the lanes (+5.4 ps, ``near_q`` into the neighbour lane's sum), the jitter
+delay line (+6.3 ps), the crosstalk sum (+7.5 ps) and the register bank's
+read mux (+7.8 ps). Leakage at SS, the release runs with ``--release`` and a
 scan shift of the fixed database's netlists were not run in this session;
 the scan shift passed on both netlists of the first ECO, which differ from
 these only in cell flavours.
