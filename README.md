@@ -63,7 +63,7 @@ Run 13 is recorded in `runs/13_leakage_recovery.rst`.
 
 ## Compact derivative
 
-![Compact placement](runs/compact/placed.png)
+![Compact layout](runs/compact/final.png)
 
 `seg_channel_compact` is the frozen netlist on a smaller L, for a chip that
 places four channels. It keeps the notch of 71.712 by 88.020 um, the pin
@@ -75,8 +75,9 @@ edge and the two of the east column under the notch, with the 30 um
 crosstalk channel between them. The host logic sits at the top of the arm,
 and the pattern SRAM in the south-east corner. `clk_smp` has a region tree,
 with one root for the arm and one for each part of the bar. The picture is
-the placement of run 14 (standard cells by Vt, as above);
-`runs/compact/congestion_grt.png` shows its global route.
+the routed database of run 15 before recovery (standard cells by Vt, as
+above); `runs/compact/placed.png` and `runs/compact/congestion_grt.png` show
+its placement and global route.
 
 Run 15 built the derivative from a clean build folder to GDS, with a hold
 ECO on the routed database that swaps clock buffers to SLVT and changes no
@@ -136,14 +137,20 @@ the region tree and which gave a byte-identical database. The project's own
 checks passed on both databases: scan shift through all 32 chains, the
 four-state simulation at the shortest resets, the routed Vt shares, the
 floorplan check, leakage at SS, and the integration tables remade from the
-build and compared with the committed ones.
+build and compared with the committed ones. `flow/final.tcl` changed after
+that run, to read the derivative's hold ECO database. Run again on run 13's
+routed database, it gave the same database, DEF and netlist byte for byte,
+and a SPEF that differs only in its date line, so the next `make signoff`
+reruns the final stage, the leakage ECO and the views of 1.0 to the same
+design.
 
 Release 1.1 adds the compact derivative (section Compact derivative), from
 commit 09fa712 and this commit's documents. `seg_channel_compact` is signed
 off: SIGNOFF PASS with 28 checks passed, `lock` among them, on the database
-of run 15. `seg_channel_compact_recovered` is signed off too: SIGNOFF PASS with 29
-checks passed, `lock` and `frozen` among them. The `v1.1` tag is not set, since the release runs with
-`--release` of the two compact configurations were not made.
+of run 15. `seg_channel_compact_recovered` is signed off too: SIGNOFF PASS
+with 29 checks passed, `lock` and `frozen` among them. The `v1.1` tag is not
+set, since the release runs with `--release` of the two compact
+configurations were not made.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
