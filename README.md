@@ -142,7 +142,7 @@ that run, to read the derivative's hold ECO database. Run again on run 13's
 routed database, it gave the same database, DEF and netlist byte for byte,
 and a SPEF that differs only in its date line, so the next `make signoff`
 reruns the final stage, the leakage ECO and the views of 1.0, which
-has not been run.
+have not been run again.
 
 Release 1.1 adds the compact derivative (section Compact derivative), from
 commit 09fa712 and this commit's documents. `seg_channel_compact` is signed
