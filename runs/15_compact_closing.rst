@@ -188,6 +188,5 @@ the 5 ps setup margin in the ECO's own final report (``7_recovered.log``):
 the lanes (+5.4 ps, ``near_q`` into the neighbour lane's sum), the jitter
 delay line (+6.3 ps), the crosstalk sum (+7.5 ps) and the register bank's
 read mux (+7.8 ps). Leakage at SS, the release runs with ``--release`` and a
-scan shift of the fixed database's netlists were not run for run 15;
-the scan shift passed on both netlists of the first ECO, which differ from
-these only in cell flavours.
+scan shift of the fixed database's netlists were not run for run 15. The
+release runs of :doc:`16_release_1_1` made them all on this build.

@@ -189,3 +189,23 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      - 51,525
      - 8,045
+   * - :doc:`16_release_1_1`, release 1.0
+     - c2e1035, build of run 13
+     - release sign-off, frozen and recovered, both passed
+     - +5.1 (frozen +16.9)
+     - 0
+     - +1.7 (frozen +1.5)
+     - 0
+     - 0
+     - 52,091
+     - 8,074
+   * - :doc:`16_release_1_1`, compact
+     - c2e1035, build of run 15 (compact)
+     - release sign-off, frozen and recovered, both passed
+     - +5.4 (frozen +9.2)
+     - 0
+     - +7.6 (frozen +4.7)
+     - 0
+     - 0
+     - 51,525
+     - 8,045

@@ -77,7 +77,10 @@ and the pattern SRAM in the south-east corner. `clk_smp` has a region tree,
 with one root for the arm and one for each part of the bar. The picture is
 the routed database of run 15 before recovery (standard cells by Vt, as
 above); `runs/compact/placed.png` and `runs/compact/congestion_grt.png` show
-its placement and global route.
+its placement and global route. `runs/compact/final_paths.txt` and
+`runs/compact/recovered_paths.txt` list the 10 worst setup paths at SS in
+`func` and the 10 worst hold paths at FF in both modes of each path group,
+from the flow's timing of the two databases.
 
 Run 15 built the derivative from a clean build folder to GDS, with a hold
 ECO on the routed database that swaps clock buffers to SLVT and changes no
@@ -85,8 +88,11 @@ wire (runs/15_compact_closing.rst). The first version of that ECO dropped
 the router's patches and failed sign-off; the version of commit 0327bf8 is
 signed off. Figures of run 15 with the ECO of 0327bf8, from
 `signoff run --record` of both configurations, run from this checkout at
-commit 0327bf8 and later, with the lock beside it. Limits are those of `seg_channel`,
-with the outline bounded by the derivative's own goal.
+commit 0327bf8 and later, with the lock beside it. The release run of
+commit c2e1035 (run 16, `--release`) gave the same figures, and its own
+checks added leakage at SS and the scan shift of both signed-off netlists.
+Limits are those of `seg_channel`, with the outline bounded by the
+derivative's own goal.
 
 | Target | Limit | Recovered derivative | Run, commit |
 |---|---|---|---|
@@ -100,10 +106,11 @@ with the outline bounded by the derivative's own goal.
 | Hold, `shift`, FF | met | +7.6 ps (frozen +4.7 ps) | run 15 |
 | SLVT and RVT shares, routed | 32% at most, 35% at least | 2.5%, 93.2% (frozen 14.0%, 60.5%) | run 15 |
 | Leakage at TT, workload | under 0.920 mW | 0.803 mW (frozen 0.923 mW) | run 15 |
+| Leakage at SS | | 1.029 mW (frozen 1.799 mW), SRAMs as at TT | run 16 |
 | Static IR drop, worst rail | 3% | 2.58% (frozen 2.58%) | run 15 |
 | `clk_smp` skew at SS, sign-off | (no limit) | 74.4 ps (frozen 74.4 ps) | run 15 |
 | Power, workload at TT | (no limit) | 64.56 mW (frozen 65.07 mW) | run 15 |
-| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on both netlists of the first ECO | run 15 |
+| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on the frozen and recovered netlists | runs 15 and 16 |
 | DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 15 |
 
 The derivative saves 8,848 um2 of bounding box per channel against release
@@ -127,30 +134,30 @@ database to them.
 Release 1.0 is commit 09557d5, tagged `v1.0`, on the 50% outline. Its
 figures are those of the first targets table: run 13, whose release run
 (`flow/signoff.sh` of 09557d5 with `--release`) gave SIGNOFF PASS for
-`seg_channel` and `seg_channel_recovered`. The release run of 1.1 repeated
-it from this checkout at commit b177a82, with the lock beside it: SIGNOFF
-PASS for `seg_channel` (29 checks passed, `lock` among them) and
-`seg_channel_recovered` (30 passed, `lock` and `frozen` among them), and 15
-of 15 steps passed. The frozen design's stages were skipped on their
-unchanged inputs, apart from the clock tree stage, whose script had gained
-the region tree and which gave a byte-identical database. The project's own
-checks passed on both databases: scan shift through all 32 chains, the
-four-state simulation at the shortest resets, the routed Vt shares, the
-floorplan check, leakage at SS, and the integration tables remade from the
-build and compared with the committed ones. `flow/final.tcl` changed after
-that run, to read the derivative's hold ECO database. Run again on run 13's
-routed database, it gave the same database, DEF and netlist byte for byte,
-and a SPEF that differs only in its date line, so the next `make signoff`
-reruns the final stage, the leakage ECO and the views of 1.0, which
-have not been run again.
+`seg_channel` and `seg_channel_recovered`.
 
-Release 1.1 adds the compact derivative (section Compact derivative), from
-commit 09fa712 and this commit's documents. `seg_channel_compact` is signed
-off: SIGNOFF PASS with 28 checks passed, `lock` among them, on the database
-of run 15. `seg_channel_compact_recovered` is signed off too: SIGNOFF PASS
-with 29 checks passed, `lock` and `frozen` among them. The `v1.1` tag is not
-set, since the release runs with `--release` of the two compact
-configurations were not made.
+Release 1.1 is commit c2e1035 with the documents of the commit tagged
+`v1.1`. It adds the compact derivative (section Compact derivative) and
+keeps release 1.0 as it was. Its release run (run 16) was `make signoff`
+with `--release` from this checkout at c2e1035, with the lock beside it,
+for both outlines. Every configuration passed with `lock` and `record`
+judged:
+
+| Configuration | Verdict | Checks passed | Own checks |
+|---|---|---|---|
+| `seg_channel` | SIGNOFF PASS | 29 | 15 of 15 steps |
+| `seg_channel_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
+| `seg_channel_compact` | SIGNOFF PASS | 29 | 15 of 15 steps |
+| `seg_channel_compact_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
+
+The own checks are the scan shift through all 32 chains on both netlists,
+the four-state simulation at the shortest resets, the routed Vt shares, the
+floorplan check with utilization, leakage at SS, and the integration tables
+remade from the build and compared with the committed ones. For release
+1.0 the final stage, the leakage ECO and the views ran again, since
+`flow/final.tcl` had changed. They gave the same DEFs and the same
+figures as run 13. The derivative's stages were skipped on unchanged
+inputs.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
@@ -164,11 +171,8 @@ Open:
   both modes, at `scan_in[5]`, against the 10 ps that the flow repaired to
   at global route. Detailed routing took about 8 ps of it
   (runs/10_closing_run.rst), and the leakage ECO keeps it from getting worse
-  but does not repair it.
-- The release runs (`--release`) of the two compact configurations were
-  not made. The compact integration tables come from the database of the
-  first hold ECO, whose pins, outline, straps and scan order are those of
-  the signed-off one, while its slack figures differ by a few ps.
+  but does not repair it. The derivative's frozen design has +5.4 ps in
+  `func` and +4.7 ps in `shift`.
 - The derivative's hold rests on the hold ECO's SLVT clock buffers, four
   levels of the east part's tree, for one scan input whose first flop is
   clocked 26.6 ps after the reference register.
