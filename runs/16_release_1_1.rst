@@ -75,10 +75,31 @@ corners. The derivative's recovered leakage at SS is 20 uW under release
 1.0's (1.049 mW), and its standard cells leak 0.029 mW at TT against 1.0's
 0.033 mW.
 
+Clean rebuild
+-------------
+
+To show that the committed files rebuild release 1.0, a fresh clone of
+c2e1035 with the lock beside it and an empty build folder ran ``make
+signoff SIGNOFF_FLAGS=--release`` on 8 threads, in 152 minutes (detailed
+route 66). Every database, DEF and netlist from synthesis to the recovered
+design was byte-identical to run 13's, and the SPEFs differed only in their
+date lines.
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS seg_channel_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   15 passed, 0 failed
+
+The derivative was rebuilt in the same clone through global route, which
+is as far as the time allowed. Its databases through the clock tree were
+byte-identical to run 15's, and its global-route reports (timing, slew,
+overflow) were equal. The global-route database differed in its bytes, but
+a comparison of instances, placements, connections and route guides, made
+with a scratch OpenROAD script, found no difference.
+
 Not run
 -------
 
-The 1.0 design was not rebuilt from synthesis, since its stages up to
-routing have unchanged inputs since run 13. The runs of this record took
-the netlist, the routed databases and the views from the build folders of
-runs 13 and 15.
+The derivative was not rebuilt from detailed route onwards, so its
+detailed route, hold ECO and sign-off rest on the build folder of run 15.

@@ -190,7 +190,7 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 51,525
      - 8,045
    * - :doc:`16_release_1_1`, release 1.0
-     - c2e1035, build of run 13
+     - c2e1035, build of run 13, then a clean rebuild
      - release sign-off, frozen and recovered, both passed
      - +5.1 (frozen +16.9)
      - 0

@@ -157,7 +157,12 @@ remade from the build and compared with the committed ones. For release
 1.0 the final stage, the leakage ECO and the views ran again, since
 `flow/final.tcl` had changed. They gave the same DEFs and the same
 figures as run 13. The derivative's stages were skipped on unchanged
-inputs.
+inputs. A fresh clone of c2e1035 with an empty build folder then ran
+release 1.0's `make signoff` with `--release` in 152 minutes on 8 threads.
+It rebuilt every database of run 13 byte for byte and gave SIGNOFF PASS
+for both configurations and 15 of 15 steps. The derivative was rebuilt
+there only through global route, with the same databases through the
+clock tree and the same global-route reports as run 15.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
@@ -176,9 +181,11 @@ Open:
 - The derivative's hold rests on the hold ECO's SLVT clock buffers, four
   levels of the east part's tree, for one scan input whose first flop is
   clocked 26.6 ps after the reference register.
-- Code repeated in this release: the extraction block of `eco/hold.tcl`
-  and `flow/final.tcl`, the parts of the L in `flow/cts.tcl` and
-  `flow/clock_paths.tcl`, and the database checks of `flow/bumps.py` and
+- Code repeated in this release: the extraction block of `eco/hold.tcl`,
+  `eco/write.tcl` and `flow/final.tcl`, the parts of the L in
+  `flow/cts.tcl` and `flow/clock_paths.tcl`, the buffer placed at its
+  loads' centre for a region root and for a clock gate in `flow/cts.tcl`,
+  and the database checks of `flow/bumps.py` and
   `flow/congestion_image.py`. The stage scripts were left as they are so
   that release 1.0 rebuilds the same databases.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
