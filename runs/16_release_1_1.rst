@@ -15,9 +15,9 @@ Release 1.0
 ``flow/final.tcl`` had changed after the release run from b177a82, so the
 final stage ran again on run 13's routed database (386 s). It gave the same
 DEF, since the GDS stage that hashes the DEF was skipped on unchanged
-inputs. The new SPEF made the leakage ECO run again (896 s). Its final
-report equals run 13's (worst setup +5.1 ps in the lanes, ``near_q`` into
-the neighbour lane's sum), and its DEF was unchanged as well. The views were
+inputs. The new SPEF made the leakage ECO run again (896 s). Its DEF was
+unchanged as well, and its final report read +5.1 ps of setup at SS in the
+lanes (``near_q`` into the neighbour lane's sum), as in run 13. The views were
 written again (971 s).
 
 .. code-block:: text
