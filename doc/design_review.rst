@@ -6,7 +6,10 @@ and who were given only the requirements and the plan. Each finding below
 is a failing case that was worked through the plan, with the fix that the
 specification now carries and the test or run that covers it. Findings R1
 to R11 come from the first round. S1 to S4 come from a second round on the
-same plan, and each of them held for the plan as it was.
+same plan, and each of them held for the plan as it was. T1 and T2 were
+found by reading the RTL of release 1.0 after its release, and revision B1
+fixes them by a metal-only change, together with the new ``ID`` version
+(T3). Release 1.0 and B0 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +156,38 @@ same plan, and each of them held for the plan as it was.
        joins the pattern's end to its start within a cycle.
      - bench run ``pattern``: lengths of 1, 2, 7, 16, 17, 32, 33, 64, 65,
        128, 130 and 16,384 bits, with restarts
+   * - T1
+     - ``smp_held`` asserts asynchronously and fed ``raise``,
+       ``respond_okay`` and ``respond_error``, so at the edge that registers
+       an OKAY a falling ``smp_rst_n`` could reach ``ahb_hresp`` and not
+       ``ahb_hreadyout`` (ERROR with no first cycle), ``pending`` alone (a
+       later ERROR in an IDLE data phase), or ``ahb_hreadyout`` or
+       ``ahb_hrdata`` alone (OKAY with zero data). 18 of the 32 mixes of the
+       five flops are wrong.
+     - serious
+     - B1: ``smp_held`` is registered once in ``clk_fab`` (``smp_held_q``),
+       and ``held = smp_held & smp_held_q`` enters the two response terms.
+       ``raise`` keeps ``smp_held``, since only ``req`` samples it and a
+       ``req`` raised after the assertion could reach a sample domain that
+       has already left a short reset.
+     - ``tests/reset_crossing.py``: fails on the netlists of release 1.0 and
+       B0 and passes on B1's (run record 18)
+   * - T2
+     - The fabric synchronizer took the port ``smp_rst_n``, so with the
+       reset released while ``clk_smp`` is stopped, the next transfer raised
+       ``req`` into a sample domain still in reset. When ``clk_smp`` starts,
+       that domain takes ``req`` for an access cut by the reset and waits for
+       it to fall, so ``ahb_hreadyout`` stays low until the next reset.
+     - serious
+     - B1: the fabric synchronizer takes the sample domain's synchronized
+       reset (``rst_n``), so transfers get ERROR until that domain has left
+       reset, with or without ``clk_smp``.
+     - bench run ``smp_clock_stopped`` of B1's patched bench: hangs on
+       the RTL of release 1.0 and B0, passes on B1's RTL and netlist (run
+       record 18)
+   * - T3
+     - Software cannot tell B1 from B0, since ``ID`` is unchanged.
+     - minor
+     - B1: the version field of ``ID`` is 2 (0x53454722).
+     - every run of B1's patched bench reads ``ID`` at bring-up and fails on
+       0x53454712 (run record 18)

@@ -120,8 +120,9 @@ writes. Every write is idempotent.
    * - 0x0000
      - ``ID``
      - RO
-     - [31:8] 0x534547, [7:4] version 1, [3:0] ``PDJ_HISTORY``
-     - 0x53454712
+     - [31:8] 0x534547, [7:4] version (1 in release 1.0 and B0, 2 in B1),
+       [3:0] ``PDJ_HISTORY``
+     - 0x53454712 in release 1.0 and B0, 0x53454722 in B1
      -
    * - 0x0004
      - ``CTRL``
@@ -299,10 +300,18 @@ Outcomes where requests meet
    * - Seed or ``SOURCE`` written while ARMED or RUNNING
      - used from the next frame start
    * - Sample reset during a transfer
-     - the transfer ends with ERROR, and may already have been performed (an
-       SRAM commit just before the reset is kept); a transfer accepted up to
-       the first ``clk_fab`` edge after ``smp_rst_n`` rises ends with ERROR;
-       the access is never repeated after the release
+     - The transfer ends with ERROR, and may already have been performed (an
+       SRAM commit just before the reset is kept). The access is never
+       repeated after the release. In release 1.0 and B0 a transfer accepted
+       up to the first ``clk_fab`` edge after ``smp_rst_n`` rises ends with
+       ERROR. In B1 a response registered at the first ``clk_fab`` edge after
+       the fall is not affected, and a transfer accepted up to the first
+       ``clk_fab`` edge after the sample domain leaves reset ends with ERROR.
+   * - Transfer while ``clk_smp`` is stopped
+     - Waits until ``clk_smp`` runs. After a sample reset released while
+       ``clk_smp`` is stopped, release 1.0 and B0 give the first transfer no
+       response until the next sample or fabric reset, and B1 answers ERROR
+       until the sample domain has left reset.
    * - Sample reset during a staged SRAM write
      - staged slices are cleared; a later commit writes zeros below the
        committed slice
@@ -327,10 +336,17 @@ Reset values and windows
        ``dac_marker`` = 0, STOPPED, registers at reset values
    * - ``smp_rst_n`` rises
      - the sample domain leaves reset at the second ``clk_smp`` edge after it
-   * - ERROR window of the slave
+   * - ERROR window of the slave, release 1.0 and B0
      - every response registered from the first ``clk_fab`` edge after
        ``smp_rst_n`` falls is ERROR; a transfer accepted at the first edge
        after it rises gets ERROR, one accepted at the second edge is served
+   * - ERROR window of the slave, B1
+     - a response registered at the first ``clk_fab`` edge after
+       ``smp_rst_n`` falls is not affected; every response registered from
+       the second edge is ERROR, or from the third when the fall meets the
+       first edge within the setup time of ``smp_held_q``; a transfer
+       accepted at the first ``clk_fab`` edge after the sample domain leaves
+       reset gets ERROR, one accepted at the second edge is served
    * - ``ahb_hresetn`` sampled low
      - from that ``clk_fab`` edge: ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0,
        nothing accepted

@@ -320,7 +320,8 @@ A sample reset (``smp_rst_n`` low) stops the channel. At the first
 register takes its reset value. SRAM contents are kept. The fabric-domain
 copy of the reset asserts at once, so a pending transfer ends with ERROR and
 every transfer gets ERROR until the second ``clk_fab`` edge after
-``smp_rst_n`` rises. After the release the sample domain ignores ``req``
+``smp_rst_n`` rises. This is the behaviour of release 1.0 and revision B0.
+Revision B1 changes the start and end of this window (Revisions). After the release the sample domain ignores ``req``
 until it has seen it low, so an access that was cut by the reset is never
 repeated.
 
@@ -354,7 +355,10 @@ open one chain and are followed by a lockup latch (``DLLx1``, transparent
 while the launching clock is low) where that chain passes to the
 ``clk_smp`` tree. A synchronizer's first stage is always followed in its
 chain by its second stage. The flops of the
-two reset synchronizers are the only flops left out of the chains. The scan
+two reset synchronizers are the only flops of the netlist left out of the
+chains. The spare flops of revision B0 and the one that revision B1 takes
+from them (``smp_held_q``) are added after the stitch and are not in any
+chain. The scan
 ports stand in the RTL, with ``scan_out`` tied low, and are rewired by scan
 insertion. ``smp_rst_n`` is held low while ``scan_en`` falls, so that the
 end of shift writes no SRAM.
@@ -401,6 +405,10 @@ the RTL and on both netlists, and draws its mutants from the RTL.
        while a write waits
    * - ``fabric_reset``
      - fabric resets in mid-traffic and transfers right after the release
+   * - ``smp_clock_stopped``
+     - revision B1 only: sample resets pulsed and released while ``clk_smp``
+       is stopped, with transfers at the first three ``clk_fab`` edges after
+       each release, then ``clk_smp`` restarted and every register read
 
 Writes while running
 ~~~~~~~~~~~~~~~~~~~~
@@ -447,6 +455,35 @@ A reset held for many cycles shifts zeros through the sequencer's valid and
 marker chains, so only a reset of one edge shows whether they have their
 own reset. Run record 11 shows the check failing on a copy of the RTL
 without it.
+
+Reset crossing of the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/reset_crossing.py`` reads a gate-level netlist and the cells'
+functions from the kit's Liberty. Every flop whose clear or preset is on a
+live net is the last stage of a reset synchronizer, and its output asserts
+asynchronously. The check follows that output through the logic to flop,
+latch, clock-gate and SRAM inputs, and counts an input as reached where the
+signal can change it with the other inputs free. A reached flop is reset
+use where the asserted signal forces its D to a constant in a three-valued
+simulation of its cone, and data use otherwise.
+
+An asynchronously asserted signal may have one flop of data use, which
+samples it. Where it has more, the check holds the output of a flop that
+samples the signal through buffers and inverters alone at its value before
+the assertion and counts again. The signal passes when at most one flop of
+data use is left, since the held copy changes only later edges, by which
+time the signal has settled. The sample domain's ``rst`` is reset use at about 1,000 flops, clock
+gates and SRAM write enables. ``smp_held`` of release 1.0 and B0 is data use
+at ``pending``, ``req``, ``ahb_hreadyout`` and ``ahb_hresp``, so the check
+fails there. In B1, ``smp_held_q`` samples it, ``held`` is then constant,
+and only ``raise`` into ``req`` is left, so the check passes.
+``tests/reset_crossing_cases.sh`` runs it on small netlists in
+``tests/cases/reset_crossing`` with known verdicts.
+
+The check does not show that the flops of reset use take the reset value at
+the same edge. ``ahb_hrdata`` is reset use in this sense, although a late
+sample there gives wrong read data (Revisions). It assumes ``scan_en`` low.
 
 Mutants
 ~~~~~~~
@@ -643,6 +680,55 @@ tree stage could not legalize six host registers after inserting 2,744 hold
 buffers in the strip (run record 14). The host logic therefore moved to the
 top of the arm and the channel went back to 30 um.
 
+Spare cells
+~~~~~~~~~~~
+
+Revision B0 carries spare cells so that a fix after tape-out can be made in
+metal alone. They are placed in clusters on a regular grid over the core of
+the L. The grid divides the core into columns and rows of about 18 um
+(17.75 by 17.39 um for release 1.0's outline), with one cluster at the centre
+of each cell of the grid. A grid point in the notch or within 2 um of an
+SRAM is left out, which leaves 61 clusters. Every register lies within 30 um
+(Manhattan) of a cluster, and the floorplan check holds the grid, the mix and
+that distance on every database of B0 and B1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one cluster
+     - Use in a fix
+   * - 2 ``DFFHQNx1``
+     - a register in either clock domain
+   * - 2 ``INVx1``, 1 ``INVx4``, 1 ``BUFx4``
+     - polarity, and a long or loaded net
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AND2x2``, 1 ``OR2x2``
+     - decodes and enables
+   * - 1 each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - a term added to or removed from a sum of products
+   * - 1 ``XOR2x1``, 1 ``XNOR2x1``
+     - a flipped bit or a compare
+   * - 1 ``AO22x1``
+     - a two-input multiplexer with an inverter on its select, since the kit
+       has no multiplexer cell
+   * - 1 ``TIELOx1``
+     - ties every input of the cluster low
+
+A cluster holds 20 spare cells and its tie cell, 2.43 um2, and the 61 clusters
+hold 1,220 cells and 148.5 um2, about 1.8% of the standard-cell area. Every
+input, including the flops' clock pins, is tied low, so no spare switches, no
+spare loads a clock tree, and each output sits at a known level. All spares
+are RVT, the flavour of least leakage. They are named
+``spare_rROW_cCOLUMN_KIND_INDEX`` and their tie nets ``spare_rROW_cCOLUMN_lo``.
+
+The spares are added to release 1.0's global placement after the scan
+stitch, so they are in no scan chain, and are legalized with the other cells
+before the clock tree. The gates and tie cells are marked do-not-touch, so no
+repair resizes, buffers or removes them. The flops are left free, because the
+clock tree builder stops on a do-not-touch flop, and nothing drives from them
+for repair to change. Their supply pins are connected when they are added,
+since the flow's global connection skips do-not-touch cells. Utilization is
+reported with and without the spares.
+
 Leakage recovery
 ----------------
 
@@ -762,3 +848,242 @@ into the lanes (``gen_group[*]``), the jitter delay (``u_jitter``), the
 register bank's read data (``u_regbank``) and the crosstalk sum
 (``u_xtalk_sum``), and the endpoints left within 30 ps of setup are in the
 same units. Run records 12 and 13 list the paths.
+
+Revisions
+---------
+
+Release 1.0 is the signed-off design. Revision B0 builds the same RTL and
+adds spare cells to the layout, so it behaves as release 1.0 at all ports.
+Revision B1 is a metal-only change of B0 made from those spare cells. It
+corrects two faults in the way the slave answers during a sample reset and
+sets the version field of ``ID`` to 2. The RTL of B1 is the frozen RTL with
+``eco/b1_rtl.patch`` applied to a copy, and its bench adds
+``eco/b1_bench.patch``. ``VARIANT=b0`` and ``VARIANT=b1`` select the
+revisions in every make target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Slave during a sample reset
+     - ``ID``
+   * - 1.0
+     - signed-off release
+     - as in Resets of one domain alone
+     - 0x53454712
+   * - B0
+     - release 1.0 with spare cells
+     - as in release 1.0
+     - 0x53454712
+   * - B1
+     - B0 with a metal-only change
+     - as in this section
+     - 0x53454722
+
+Responses at the edge of a sample reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 and B0 the fabric-domain copy of the sample reset
+(``smp_held``) asserts asynchronously and enters three decisions of the
+slave directly: ``raise``, ``respond_okay`` and ``respond_error``. At the
+``clk_fab`` edge that registers an OKAY, these decisions set five groups of
+flops. If the fall of ``smp_rst_n`` reaches them within the spread of their
+data-path delays, each flop takes either the decision without the reset or
+the one with it. Without the reset ``pending`` and ``req`` fall,
+``ahb_hreadyout`` rises and ``ahb_hrdata`` takes the read data. With it
+``pending``, ``req`` and ``ahb_hresp`` are high, ``ahb_hreadyout`` is low
+and ``ahb_hrdata`` is 0, which is the first ERROR cycle. The 32 mixes give
+the responses below. ``req`` makes no difference in any row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops that take the decision with the reset
+     - Mixes
+     - Bus after the edge
+     - Result
+   * - none, or ``req`` alone
+     - 2
+     - OKAY with the read data
+     - correct, the reset counts as later
+   * - ``ahb_hreadyout`` and ``ahb_hresp``
+     - 8
+     - two-cycle ERROR
+     - correct
+   * - ``ahb_hreadyout`` and ``pending`` without ``ahb_hresp``
+     - 4
+     - one wait state, then a two-cycle ERROR
+     - correct, one cycle late
+   * - ``ahb_hresp`` without ``ahb_hreadyout``
+     - 8
+     - ``ahb_hreadyout`` and ``ahb_hresp`` high with no first ERROR cycle
+     - AHB-Lite violation
+   * - ``ahb_hreadyout`` without ``pending`` and ``ahb_hresp``
+     - 4
+     - one wait state, then OKAY with ``ahb_hrdata`` 0
+     - wrong read data
+   * - ``pending`` without ``ahb_hreadyout`` and ``ahb_hresp``
+     - 4
+     - OKAY, then a two-cycle ERROR in the next data phase
+     - AHB-Lite violation in an IDLE data phase of this slave, otherwise an
+       early ERROR for its next transfer
+   * - some bits of ``ahb_hrdata`` only
+     - 2
+     - OKAY with those bits 0
+     - wrong read data
+
+For a write ``ahb_hrdata`` is 0 in both decisions, and a late OKAY is
+correct because the write was performed, so only the two violations of
+AHB-Lite remain. At any other edge the reset reaches only ``ahb_hresp`` or
+``req``, and the transfer gets ERROR at that edge or at the next one.
+
+B1 registers the assertion once in ``clk_fab`` (``smp_held_q``) and gives the
+responses ``held``, which is high while ``smp_held`` and ``smp_held_q`` are
+both high. ``held`` therefore rises one edge after ``smp_held`` and falls with
+it, so the end of the ERROR window stays at the same edge. ``respond_okay``
+and ``respond_error`` use ``held``. ``raise`` keeps ``smp_held``, which only
+``req`` samples. If ``raise`` used ``held``, a write accepted less than one
+``clk_fab`` cycle before a sample reset of a few nanoseconds would raise
+``req`` after the sample domain had left that reset, and would be performed
+there while the bus answers ERROR.
+
+One flop is enough. Its output reaches the five groups of flops with about
+3.4 ns of slack at SS (3.446 ns from the synchronizer output on the recovered
+layout of run 16), and that slack is the time left to it to resolve. A second flop would delay the
+ERROR by another edge and gain nothing that matters at that resolution time.
+``smp_held_q`` has no reset. It copies ``smp_held`` at every ``clk_fab`` edge,
+including the edge that samples ``ahb_hresetn`` low, and the fabric reset
+holds the flops that read ``held`` until then.
+
+In the cycle after the window ends, ``smp_held_q`` is still high while
+``smp_held`` is low, so a new sample reset in that cycle reaches ``held``
+asynchronously. No transfer can register an OKAY at the next edge, because
+``req`` is low or the first ERROR cycle is on, so only ``ahb_hresp`` and
+``req`` can differ, and the transfer gets ERROR at that edge or at the next.
+
+A sample reset while clk_smp is stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 and B0 the fabric synchronizer takes ``smp_rst_n`` itself. It
+releases two ``clk_fab`` edges after the port rises, whether or not
+``clk_smp`` has run, while the sample domain leaves reset only at its second
+``clk_smp`` edge. When the sample reset is released while ``clk_smp`` is
+stopped, the next transfer raises ``req`` into a sample domain that is still
+in reset. Once ``clk_smp`` starts, that domain resets, sees ``req`` already
+high, and takes it for an access cut by the reset. It waits for ``req`` to
+fall, which does not happen, so the transfer gets no response and
+``ahb_hreadyout`` stays low until the next sample or fabric reset.
+
+B1 takes the input of the fabric synchronizer from the output of the sample
+synchronizer (``rst_n``) and adds no cell to the RTL. The fall still reaches
+``smp_held`` at once through the reset pins of both synchronizers. The
+release waits until the sample domain has left reset, so transfers get ERROR
+for as long as that domain is held, with or without ``clk_smp``.
+
+ERROR window
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Release 1.0 and B0
+     - B1
+   * - ``smp_rst_n`` falls
+     - Every response registered from the first ``clk_fab`` edge after the
+       fall is ERROR. A fall just before an OKAY edge gives the mixed
+       responses above.
+     - A response registered at the first ``clk_fab`` edge after the fall
+       is not affected, so an access that the sample domain had acknowledged
+       ends with OKAY. Every response registered from the second edge is
+       ERROR, or from the third edge when the fall reaches ``smp_held_q``
+       within its setup time of the first.
+   * - ``req`` during the reset
+     - not raised from the first ``clk_fab`` edge after the fall
+     - as in B0
+   * - end of the window
+     - A transfer accepted at the first ``clk_fab`` edge after
+       ``smp_rst_n`` rises gets ERROR, and one accepted at the second edge
+       is served.
+     - A transfer accepted at the first ``clk_fab`` edge after the sample
+       domain leaves reset gets ERROR, and one accepted at the second edge
+       is served.
+   * - end with ``clk_smp`` running
+     - second ``clk_fab`` edge after the rise
+     - The sample domain leaves reset at the second ``clk_smp`` edge after
+       the rise, 1 to 2 ns later. The window ends at the same edge as in B0,
+       or one edge later when that ``clk_smp`` edge comes after the first
+       ``clk_fab`` edge after the rise.
+   * - reset released while ``clk_smp`` is stopped
+     - The first transfer after the window gets no response.
+     - Every transfer gets ERROR until ``clk_smp`` has run two edges, and
+       the window then ends as above.
+
+Condition on clk_smp
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 and B0 a transfer after a sample reset needs ``clk_smp`` to
+have run two edges since ``smp_rst_n`` rose. B1 lifts this condition,
+because its slave answers ERROR until the sample domain has left reset. In all revisions the sample domain performs
+every access, so a transfer made while ``clk_smp`` is stopped outside a
+sample reset waits until ``clk_smp`` runs.
+
+Crossings and scan in B1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset pins of the fabric synchronizer are driven from the ``clk_smp``
+flop ``u_smp_reset.rst_out_n`` instead of the port. That crossing starts at a
+``clk_smp`` register and is bounded by the 1.0 ns maximum delay from
+``clk_smp`` to ``clk_fab``. ``smp_held_q`` is a spare ``DFFHQNx1``, so it
+stays out of the scan chains together with the four flops of the reset
+synchronizers.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+B1 is made on B0's recovered database by ``eco/metal.py``, which changes
+only connections: it takes free spares (every input on the cluster's tie net
+and no load), moves their inputs from the tie net to the logic, and moves
+the loads named below to the spares' outputs. No cell is added, moved,
+resized or swapped, and the fill stays. Each spare is taken from the cluster
+nearest to the logic it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spares
+     - Connections
+   * - ``smp_held_q`` and ``held``
+     - ``DFFHQNx1``, ``INVx1``, ``AND2x2``
+     - The flop samples ``smp_held`` on the ``clk_fab`` leaf nearest to it,
+       its ``QN`` is inverted, and the AND gate forms ``held``. The three
+       loads of ``smp_held`` in ``respond_okay`` and ``respond_error`` move
+       to ``held``. The load that also reads ``settle[3]`` is ``raise`` and
+       keeps ``smp_held``.
+   * - fabric synchronizer from ``rst_n``
+     - ``INVx4``
+     - The sample synchronizer's output flop gives ``rst`` on its ``QN``.
+       The inverter beside it gives ``rst_n``, which the reset pins of both
+       flops of ``u_smp_reset_fab`` take in place of the buffered port.
+   * - ``ID`` version 2
+     - 2 ``NAND2x1``, ``NOR2x1``, 3 ``AND2x2``, ``OR2x2``, ``INVx1``,
+       ``OAI21x1``
+     - The spares form ``execute`` with word 0 from the ``QN`` outputs of
+       ``execute`` and ``cmd_addr[6:2]``, and with the response's load
+       select (``!complete``) a net that is low when an ``ID`` read loads the
+       response. ``ack_rdata[4]`` then loads 0 and ``ack_rdata[5]`` loads 1
+       at such a read, and their other loads are unchanged.
+
+The load select is found by structure: ``ack_rdata[4]`` holds through an
+``AOI21`` on ``!complete`` and ``ack_rdata[5]`` through an ``OAI21`` on
+``complete``, and both selects come from an ``OA22`` and ``OAI22`` pair on
+the same four inputs. The script stops if any of this differs.
+
+Only the touched nets are routed again, on M2 to M4, while every other net
+keeps its wires and vias. The cells, the fill, the rails on M1 and M2, and
+every shape from V4 up are those of B0, so the fix cuts the masks of V1, M2,
+V2, M3, V3 and M4 again, and ``eco/metal_compare.py`` checks that against
+B0. The run record of the change lists the spares, the nets and the
+layers.

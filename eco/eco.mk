@@ -17,13 +17,16 @@ recover: final
 
 # leakage at the slow corner, before and after, with the activity that a sign-off run wrote
 LEAKAGE_ACTIVITY ?= build/signoff/seg_channel/activity/activity.tcl
+LEAKAGE_DATABASES ?= $(BUILD_DIR)/6_final $(BUILD_DIR)/7_recovered
 
 .PHONY: leakage-ss
 leakage-ss:
 	@test -f $(LEAKAGE_ACTIVITY) || { echo "no activity file $(LEAKAGE_ACTIVITY)"; exit 1; }
-	@for database in 6_final 7_recovered; do \
-	  LEAKAGE_ODB=$(BUILD_DIR)/$$database.odb LEAKAGE_SPEF=$(BUILD_DIR)/$$database.spef LEAKAGE_CORNER=ss LEAKAGE_ACTIVITY=$(LEAKAGE_ACTIVITY) \
-	    $(OPENROAD_RUN) eco/leakage.tcl > $(BUILD_DIR)/reports/leakage_ss_$$database.rpt 2>&1 || { tail -3 $(BUILD_DIR)/reports/leakage_ss_$$database.rpt; exit 1; }; \
-	  grep -q "^Total" $(BUILD_DIR)/reports/leakage_ss_$$database.rpt || { echo "no power total for $$database"; exit 1; }; \
-	  echo "$$database at ss: $$(grep '^Total' $(BUILD_DIR)/reports/leakage_ss_$$database.rpt)"; \
+	@mkdir -p $(BUILD_DIR)/reports
+	@for database in $(LEAKAGE_DATABASES); do \
+	  report=$(BUILD_DIR)/reports/leakage_ss_$$(basename $$database).rpt; \
+	  LEAKAGE_ODB=$$database.odb LEAKAGE_SPEF=$$database.spef LEAKAGE_CORNER=ss LEAKAGE_ACTIVITY=$(LEAKAGE_ACTIVITY) \
+	    $(OPENROAD_RUN) eco/leakage.tcl > $$report 2>&1 || { tail -3 $$report; exit 1; }; \
+	  grep -q "^Total" $$report || { echo "no power total for $$database"; exit 1; }; \
+	  echo "$$database at ss: $$(grep '^Total' $$report)"; \
 	done

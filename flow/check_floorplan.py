@@ -5,7 +5,11 @@ import sys
 import odb
 import openroad
 
-import outline
+# revisions B0 and B1 keep release 1.0's outline and add spare cells
+SPARES_EXPECTED = os.environ.get("VARIANT", "") in ("b0", "b1")
+if SPARES_EXPECTED:
+    os.environ["VARIANT"] = ""
+import outline  # noqa: E402
 
 TOP_SIGNAL_LAYER = 7
 ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
@@ -184,6 +188,53 @@ kit = open(os.path.join(os.path.dirname(__file__), "kit.tcl")).read()
 for kind, top in re.findall(r"-(signal|clock) M\d+-M(\d+)", kit):
     if int(top) > TOP_SIGNAL_LAYER:
         fail(f"the flow routes {kind} nets up to M{top}")
+
+# spare clusters: on their grid points, each with the full mix, and within reach of every register
+SPARE_OFFSET = 6.0
+SPARE_REACH = 30.0
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+if SPARES_EXPECTED and not spares:
+    fail("this revision has no spare cells")
+if spares:
+    clusters = {}
+    for inst in spares:
+        match = re.match(r"spare_r(\d+)_c(\d+)_", inst.getName())
+        if not match:
+            fail(f"spare cell {inst.getName()} names no grid point")
+            continue
+        clusters.setdefault((int(match[1]), int(match[2])), []).append(inst)
+    die_xs = sorted({x for x, _ in die})
+    rows = max(row for row, _ in clusters) + 1
+    columns = max(column for _, column in clusters) + 1
+    pitch_x = (microns(core_box.xMax()) - microns(core_box.xMin())) / round((core_box.xMax() - core_box.xMin()) / (18.0 * dbu))
+    pitch_y = (microns(core_box.yMax()) - microns(core_box.yMin())) / round((core_box.yMax() - core_box.yMin()) / (18.0 * dbu))
+    mixes = {}
+    centres = []
+    for (row, column), members in sorted(clusters.items()):
+        point = (microns(core_box.xMin()) + (column + 0.5) * pitch_x, microns(core_box.yMin()) + (row + 0.5) * pitch_y)
+        for inst in members:
+            box = inst.getBBox()
+            centre = (microns(box.xMin() + box.xMax()) / 2, microns(box.yMin() + box.yMax()) / 2)
+            if max(abs(centre[0] - point[0]), abs(centre[1] - point[1])) > SPARE_OFFSET:
+                fail(f"spare cell {inst.getName()} lies {centre[0]:.1f}, {centre[1]:.1f} um, off its grid point")
+        mixes[(row, column)] = tuple(sorted(inst.getMaster().getName() for inst in members))
+        centres.append(point)
+    if len(set(mixes.values())) != 1:
+        fail("the spare clusters differ in their mix")
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares) / dbu**2
+    print(f"spare cells: {len(spares)} in {len(clusters)} clusters on a {pitch_x:.2f} by {pitch_y:.2f} um grid, "
+          f"{spare_area:.1f} um2; utilization without them {100 * (cell_area - spare_area) / core_area:.1f}%")
+    farthest = 0.0
+    for inst in block.getInsts():
+        if not inst.getMaster().isSequential() or inst.getName().startswith("spare_"):
+            continue
+        box = inst.getBBox()
+        x, y = microns(box.xMin() + box.xMax()) / 2, microns(box.yMin() + box.yMax()) / 2
+        reach = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        farthest = max(farthest, reach)
+        if reach > SPARE_REACH:
+            fail(f"register {inst.getName()} is {reach:.1f} um from the nearest spare cluster")
+    print(f"every register within {farthest:.1f} um (Manhattan) of a spare cluster")
 
 for failure in failures:
     print(f"FAIL {failure}")

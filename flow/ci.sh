@@ -16,5 +16,12 @@ step floorplan make check-floorplan
 step flow_compact make ci-flow VARIANT=compact BUILD_DIR=build/seg_channel_compact THREADS=8
 step early_compact signoff run signoff/seg_channel_compact.toml --early build/seg_channel_compact/3_1_global_place.odb --out build/ci/early_compact
 step floorplan_compact make check-floorplan VARIANT=compact BUILD_DIR=build/seg_channel_compact
+step flow_b0 make ci-flow VARIANT=b0 BUILD_DIR=build/seg_channel_b0 THREADS=8
+step early_b0 signoff run signoff/seg_channel_b0.toml --early build/seg_channel_b0/3_1_global_place.odb --out build/ci/early_b0
+step floorplan_b0 make check-floorplan VARIANT=b0 BUILD_DIR=build/seg_channel_b0
+# revision B1's patched RTL and bench, and the check that tells its reset crossing from B0's
+step source_b1 make source VARIANT=b1 BUILD_DIR=build/seg_channel_b1
+step bench_b1 signoff run signoff/seg_channel_b1.toml -D build=build/seg_channel_b1 --only design,bench --out build/ci/bench_b1
+step reset_crossing_cases tests/reset_crossing_cases.sh
 
 summary

@@ -1,5 +1,6 @@
 DESIGN ?= seg_channel
-# empty for release 1.0, or compact for the compact-outline derivative (flow/outline.py)
+# empty for release 1.0, compact for the compact-outline derivative (flow/outline.py), b0 for
+# revision B0 with spare cells on release 1.0's outline, b1 for its metal-only ECO
 VARIANT ?=
 NAME = $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 THREADS ?= 8
@@ -8,6 +9,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/$(NAME)
 # a derivative starts from the netlist that release 1.0 synthesizes here
 SYNTH_BUILD_DIR ?= build/$(DESIGN)
+# and revision B0 from its floorplan and global placement
+BASE_BUILD_DIR ?= $(SYNTH_BUILD_DIR)
 RTL_FILELIST ?= rtl/files.f
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
 FLOW_SDC ?= constraints/$(DESIGN).flow.sdc
@@ -48,7 +51,7 @@ synth:
 	@RTL_FILES="$(RTL_FILES)" STAGE_SETTINGS="VT_LIST MACROS DONT_USE_CELLS" $(STAGE) $(BUILD_DIR)/1_synth.odb \
 	  "$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/1_synth_odb.log flow/synth_odb.tcl" \
 	  $(RTL_FILELIST) $(RTL_FILES) flow/synth.tcl flow/synth_odb.tcl flow/kit.tcl $(SDC_FILE)
-else
+else ifneq ($(VARIANT),b1)
 # the derivative's netlist is release 1.0's, copied
 synth:
 	@$(MAKE) --no-print-directory synth VARIANT= BUILD_DIR=$(SYNTH_BUILD_DIR)
@@ -58,6 +61,20 @@ synth:
 	  $(SYNTH_BUILD_DIR)/1_synth.odb $(SYNTH_BUILD_DIR)/1_synth.v
 endif
 
+ifeq ($(VARIANT),b0)
+# Revision B0 takes release 1.0's floorplan and global placement, built in that build folder, and
+# adds the spare cells there, ahead of legalization and the clock tree.
+floorplan: synth
+	@$(MAKE) --no-print-directory floorplan VARIANT= BUILD_DIR=$(BASE_BUILD_DIR)
+	@$(STAGE) $(BUILD_DIR)/2_floorplan.odb "cp $(BASE_BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.odb" \
+	  $(BASE_BUILD_DIR)/2_floorplan.odb
+
+global-place: floorplan
+	@$(MAKE) --no-print-directory global-place VARIANT= BUILD_DIR=$(BASE_BUILD_DIR)
+	@$(STAGE) $(BUILD_DIR)/3_1_global_place.odb \
+	  "mkdir -p $(BUILD_DIR)/reports && cp $(BASE_BUILD_DIR)/reports/scan_chains.txt $(BUILD_DIR)/reports/ && $(OPENROAD) -python -exit flow/spares.py $(BASE_BUILD_DIR)/3_1_global_place.odb $(BUILD_DIR)/3_1_global_place.odb 2>&1 | tee $(BUILD_DIR)/3_1_spares.log" \
+	  $(BASE_BUILD_DIR)/3_1_global_place.odb $(BASE_BUILD_DIR)/reports/scan_chains.txt flow/spares.py
+else
 floorplan: synth
 	@STAGE_SETTINGS="VARIANT" $(STAGE) $(BUILD_DIR)/2_floorplan.odb \
 	  "$(OPENROAD) -python -exit flow/floorplan.py 2>&1 | tee $(BUILD_DIR)/2_floorplan.log && $(OPENROAD) -python -exit flow/scan_swap.py $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.odb 2>&1 | tee -a $(BUILD_DIR)/2_floorplan.log" \
@@ -68,6 +85,36 @@ global-place: floorplan
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_1_global_place.log flow/global_place.tcl && $(OPENROAD) -python -exit flow/scan_stitch.py $(BUILD_DIR)/3_1_global_place.odb $(BUILD_DIR)/3_1_global_place.odb 2>&1 | tee $(BUILD_DIR)/3_1_scan_stitch.log" \
 	  $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/kit.tcl flow/scan_stitch.py $(SDC_FILES)
 
+endif
+
+ifeq ($(VARIANT),b1)
+# Revision B1 is a metal-only ECO on B0's recovered database. Its RTL and bench are release 1.0's
+# with the patches of eco/ applied in a copy, whose synthesis is the reference for equivalence.
+B0_BUILD_DIR ?= build/$(DESIGN)_b0
+SOURCE_DIR = $(BUILD_DIR)/source
+ECO_PATCHES = eco/b1_rtl.patch eco/b1_bench.patch
+
+.PHONY: source
+source:
+	@$(STAGE) $(SOURCE_DIR)/design.json "python3 eco/source.py $(SOURCE_DIR) $(ECO_PATCHES)" \
+	  eco/source.py $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv)
+
+synth: source
+	@mkdir -p $(BUILD_DIR)/reports
+	@RTL_FILES="$(shell python3 flow/rtl_files.py $(SOURCE_DIR)/files.f)" STAGE_SETTINGS="VT_LIST MACROS DONT_USE_CELLS" $(STAGE) $(BUILD_DIR)/1_synth.odb \
+	  "$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/1_synth_odb.log flow/synth_odb.tcl" \
+	  $(SOURCE_DIR)/files.f $(shell python3 flow/rtl_files.py $(SOURCE_DIR)/files.f) flow/synth.tcl flow/synth_odb.tcl flow/kit.tcl $(SDC_FILE)
+
+# the netlist change on spare cells, then the touched nets alone routed again
+route: synth
+	@$(MAKE) --no-print-directory recover VARIANT=b0 BUILD_DIR=$(B0_BUILD_DIR)
+	@$(STAGE) $(BUILD_DIR)/5_1_eco.odb \
+	  "$(OPENROAD) -python -exit eco/metal.py $(B0_BUILD_DIR)/7_recovered.odb $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_changes.txt 2>&1 | tee $(BUILD_DIR)/5_1_eco.log" \
+	  $(B0_BUILD_DIR)/7_recovered.odb eco/metal.py
+	@$(STAGE) $(BUILD_DIR)/5_route.odb \
+	  "ECO_START=$(B0_BUILD_DIR)/7_recovered $(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log eco/metal_route.tcl" \
+	  $(BUILD_DIR)/5_1_eco.odb $(B0_BUILD_DIR)/7_recovered.def eco/metal_route.tcl flow/kit.tcl
+else
 place: global-place
 	@STAGE=3_place $(STAGE) $(BUILD_DIR)/3_place.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_place.log flow/place.tcl && $(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.png" \
@@ -88,6 +135,8 @@ route: cts
 	@STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/detail_route.tcl" \
 	  $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/kit.tcl
+
+endif
 
 # The compact derivative's routed database missed hold at ff by 2.2 ps at one scan input, so an ECO
 # on the routed database clocks the registers that miss the margin earlier (run record 15).

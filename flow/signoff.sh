@@ -1,7 +1,7 @@
 #!/bin/bash
-# the build to GDS, the leakage recovery and views, both sign-off runs and the project's own checks, each counted; the last line is the summary
+# the build to GDS, the leakage recovery and views, the sign-off runs and the project's own checks, each counted; the last line is the summary
 set -u
-# VARIANT=compact for the compact-outline derivative
+# VARIANT=compact for the compact-outline derivative, b0 for revision B0, b1 for its metal-only ECO
 export VARIANT=${VARIANT:-}
 name=seg_channel${VARIANT:+_$VARIANT}
 build=${BUILD_DIR:-build/$name}
@@ -15,6 +15,15 @@ mkdir -p "$logs"
 export BUILD_DIR=$build
 source flow/steps.sh
 
+# B1 is handed over as routed by its ECO; every other build after its leakage recovery
+if [[ $VARIANT == b1 ]]; then
+  handed=6_final
+  handed_out=$out
+else
+  handed=7_recovered
+  handed_out=$recovered_out
+fi
+
 scan_shift() {
   grep -q scan_stitch.py flow/flow.mk || { echo "the flow has no scan stitch stage"; return 1; }
   [[ -x tests/scan_shift.sh ]] || { echo "tests/scan_shift.sh is missing"; return 1; }
@@ -26,10 +35,37 @@ integration_tables() {
   local run
   run=$(sed -n "s/.*--run '\(.*\)'$/\1/p" "$tables")
   [[ -n $run ]] || { echo "$tables names no run"; return 1; }
-  python3 flow/integration_tables.py "$build/7_recovered.def" "$build/reports/scan_chains.txt" "$recovered_out" \
+  python3 flow/integration_tables.py "$build/$handed.def" "$build/reports/scan_chains.txt" "$handed_out" \
     "$build/views/timing" "$logs/integration_tables.rst" --run "$run" || return 1
   diff <(tail -n +3 "$tables") <(tail -n +3 "$logs/integration_tables.rst")
 }
+
+# the check is expected to fail on the netlist of the revision before the fix
+fails_before_fix() {
+  if python3 tests/reset_crossing.py "$1"; then
+    echo "the reset-crossing check passes on $1, which carries the defect"
+    return 1
+  fi
+  echo "failed on $1, as expected before the fix"
+}
+
+if [[ $VARIANT == b1 ]]; then
+  b0=${B0_BUILD_DIR:-build/seg_channel_b0}
+  step flow make final
+  step views make views
+  step signoff signoff run "signoff/$name.toml" -D build="$build" -D b0="$b0" --out "$out" $flags
+  step four_state tests/four_state.sh build/four_state_b1 eco/b1_rtl.patch eco/b1_bench.patch
+  step scan_shift scan_shift "$build/6_final.v" eco
+  step reset_crossing python3 tests/reset_crossing.py "$build/6_final.v"
+  step reset_crossing_b0 fails_before_fix "$b0/7_recovered.v"
+  step metal_only python3 eco/metal_compare.py "$b0/7_recovered.def" "$build/6_final.def" "$build/reports/eco_changes.txt"
+  step vt_shares openroad -python -exit flow/vt_shares.py "$build/6_final.odb"
+  step utilization openroad -python -exit flow/check_floorplan.py "$build/6_final.odb"
+  step leakage_ss make leakage-ss LEAKAGE_ACTIVITY="$out/activity/activity.tcl" LEAKAGE_DATABASES="$b0/7_recovered $build/6_final"
+  step integration_tables integration_tables
+  summary
+  exit
+fi
 
 step flow make final
 step recover make recover

@@ -3,7 +3,7 @@
 set -eu
 cd "$(dirname "$0")/.."
 out=${1:-build/four_state}
-patch_file=${2:-}
+shift || true
 mkdir -p "$out"
 tests/kit_models.sh "$out"
 
@@ -12,18 +12,20 @@ fail() {
   exit 1
 }
 
-# the rtl is simulated from a copy, to which a patch given as the second argument is applied
-rm -rf "$out/rtl"
+# the rtl and bench are simulated from a copy, to which the patches given after the folder are applied
+rm -rf "$out/rtl" "$out/tb"
 cp -r rtl "$out/rtl"
-if [ -n "$patch_file" ]; then
+cp -r tb "$out/tb"
+cp design.json "$out/design.json"
+for patch_file in "$@"; do
   patch -s -p1 -d "$out" < "$patch_file" > "$out/patch.log" 2>&1 || { cat "$out/patch.log"; fail "$patch_file does not apply"; }
-  echo "rtl patched with $patch_file"
-fi
+  echo "patched with $patch_file"
+done
 
 iverilog -g2012 -o "$out/sim" -s seg_channel_reset_x_tb \
   $(sed "s|^rtl/|$out/rtl/|" rtl/files.f) sim/fakeram7_64x256.sv \
   "$out/fakeram_256x64.v" "$out/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$out/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-  tb/seg_channel_reset_x_tb.sv > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; fail "compile"; }
+  "$out/tb/seg_channel_reset_x_tb.sv" > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; fail "compile"; }
 timeout 300 vvp -n "$out/sim" > "$out/run.log" 2>&1 || true
 grep -v "^VCD\|warning: ce_in\|\$finish called" "$out/run.log" | tail -n 12
 

@@ -1,0 +1,25 @@
+include = ["signoff/seg_channel.limits.toml", "signoff/seg_channel.common.toml", "signoff/seg_channel.power.toml"]
+# the patched copy of the RTL and bench that make writes into the build folder
+design = "$build/source/design.json"
+patience = 4
+
+# revision B1, the metal-only ECO on B0's recovered database; other folders are judged with -D build=FOLDER -D b0=FOLDER
+[vars]
+build = "build/seg_channel_b1"
+b0 = "build/seg_channel_b0"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+[frozen]
+start = "$b0/7_recovered.odb"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a metal-only fix on spare cells: every cell and filler stays as placed, and the touched nets are routed again on M2 to M4 alone, so the rails on M1 and every strap, wire and via from V4 up stay as taped out; the M2 rails are compared by the project's own check, since M2 also carries the rerouted signals"
+
+# the fix connects spares that B0 already leaks through, so leakage must not rise over B0's recovered figure
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.920
