@@ -30,3 +30,15 @@ leakage-ss:
 	  grep -q "^Total" $$report || { echo "no power total for $$database"; exit 1; }; \
 	  echo "$$database at ss: $$(grep '^Total' $$report)"; \
 	done
+
+# finding 2 shown on release 1.0's RTL: B1's bench alone, whose clk_smp-stopped run must hang there
+FINDINGS_DIR ?= build/findings
+
+.PHONY: findings
+findings:
+	@mkdir -p $(FINDINGS_DIR)
+	python3 eco/source.py $(FINDINGS_DIR)/source eco/b1_bench.patch
+	@if signoff run signoff/seg_channel_b1.toml -D build=$(FINDINGS_DIR) --only design,bench --out $(FINDINGS_DIR)/bench > $(FINDINGS_DIR)/bench.log 2>&1; then \
+	  echo "B1's bench passes on release 1.0's RTL"; exit 1; fi
+	@grep "smp_clock_stopped.*still waits" $(FINDINGS_DIR)/bench.log || { echo "the run smp_clock_stopped did not hang"; tail -5 $(FINDINGS_DIR)/bench.log; exit 1; }
+	@echo "finding 2 shown: smp_clock_stopped hangs on release 1.0's RTL"

@@ -4,7 +4,7 @@ import sys
 import odb
 import openroad
 
-source, target, record = sys.argv[1:4]
+source, target, record, net_list = sys.argv[1:5]
 
 tech = openroad.Tech()
 design = openroad.Design(tech)
@@ -216,5 +216,8 @@ with open(record, "w") as out:
     out.write(f"\nclock leaf of the new flop: {leaf.getName()}\n\ntouched nets ({len(touched)}):\n")
     for name in sorted(touched):
         out.write(f"{name}\n")
+with open(net_list, "w") as out:
+    out.writelines(f"{name}\n" for name in sorted(touched))
 print(f"{len(used)} spares used, {len(touched)} nets touched")
-design.writeDb(target)
+design.evalTclString(f"write_db {target}.odb")
+design.evalTclString(f"write_def {target}.def")

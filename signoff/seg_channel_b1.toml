@@ -13,11 +13,18 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# the fabric-side synchronizer takes the sample domain's synchronized reset instead of the port
+[[crossing]]
+scheme = "reset"
+from = ["u_smp_reset.rst_out_n_reg"]
+modes = ["func"]
+reason = "rst_n of the sample domain asserts with smp_rst_n through its synchronizer's clear and releases on clk_smp; the fabric-side synchronizer asserts with it and releases it two clk_fab edges later"
+
 [frozen]
 start = "$b0/7_recovered.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only fix on spare cells: every cell and filler stays as placed, and the touched nets are routed again on M2 to M4 alone, so the rails on M1 and every strap, wire and via from V4 up stay as taped out; the M2 rails are compared by the project's own check, since M2 also carries the rerouted signals"
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a metal-only fix on spare cells: every cell and filler stays as placed, and the touched nets are routed again on M2 to M4 alone, so every strap, wire and via from V4 up stays as taped out; the rails on M1 and M2 are compared shape by shape by the project's own check, since the new pin vias add M1 pads and M2 also carries the rerouted signals"
 
 # the fix connects spares that B0 already leaks through, so leakage must not rise over B0's recovered figure
 [[goal]]
