@@ -229,3 +229,9 @@ paths:
 	for mode in func shift; do \
 	  PATH_STAGE=$(PATH_STAGE) PATH_CORNER=ff PATH_MODE=$$mode $(OPENROAD_RUN) flow/worst_paths.tcl | grep -v "^\[" >> $(BUILD_DIR)/reports/$(PATH_STAGE)_paths.txt || exit 1; \
 	done
+
+# the placement with the spare clusters drawn over it, and the spares that a fix uses in red
+SPARES_USED ?=
+.PHONY: spare-image
+spare-image:
+	$(PYTHON_EXE) flow/spare_image.py $(BUILD_DIR)/$(or $(IMAGE_STAGE),3_place).def $(BUILD_DIR)/$(or $(IMAGE_STAGE),3_place)_spares.png $(SPARES_USED)
