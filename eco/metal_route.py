@@ -1,5 +1,6 @@
 import os
 import re
+import subprocess
 import sys
 from itertools import zip_longest
 
@@ -112,9 +113,9 @@ def scratch_def(def_file, work):
     return copy
 
 
-def route(def_file, nets_file, work):
+def route_once(def_file, nets_file, work):
     os.makedirs(work, exist_ok=True)
-    for name in ("route_drc.rpt", "antennas.txt", "routed.def"):
+    for name in ("route_drc.rpt", "antennas.txt", "routed.def", "blocking_nets.txt"):
         if os.path.exists(f"{work}/{name}"):
             os.remove(f"{work}/{name}")
     tech = openroad.Tech()
@@ -153,7 +154,7 @@ def route(def_file, nets_file, work):
     tcl(design, f"set_routing_layers -signal {layers}")
     tcl(design, f"set_global_routing_layer_adjustment M2-M7 {os.environ['ROUTE_ADJUSTMENT']}")
     tcl(design, f"global_route -verbose -congestion_report_file {work}/congestion.rpt")
-    tcl(design, f"detailed_route -droute_end_iter {os.environ['ROUTE_ITERATIONS']} "
+    tcl(design, f"detailed_route -droute_end_iter {os.environ['ECO_ROUTE_ITERATIONS']} "
                 f"-output_drc {work}/route_drc.rpt -verbose 1")
     antennas = int(tcl(design, f"check_antennas -report_file {work}/antennas.txt"))
     tcl(design, f"write_def {work}/routed.def")
@@ -162,10 +163,36 @@ def route(def_file, nets_file, work):
         if block.findNet(name).getWire() is None:
             sys.exit(f"{name} has no wire after routing")
     with open(f"{work}/route_drc.rpt") as file:
-        violations = sum(1 for line in file if line.startswith("violation type:"))
+        report = file.read()
+    violations = report.count("violation type:")
     print(f"router violations: {violations}, antenna violations: {antennas}", flush=True)
+
+    # a held net whose wire blocks a changed pin is released and the routing repeated
+    blocking = sorted({name for name in re.findall(r"net:(\S+)", report) if name not in touched})
+    if blocking:
+        with open(f"{work}/blocking_nets.txt", "w") as file:
+            file.writelines(f"{name}\n" for name in blocking)
+        print(f"held nets in the violations: {' '.join(blocking)}", flush=True)
+        sys.exit(2)
     if violations or antennas:
         sys.exit(1)
+
+
+def route(def_file, nets_file, work):
+    os.makedirs(work, exist_ok=True)
+    names = read_names(nets_file)
+    for attempt in range(1, 5):
+        with open(f"{work}/routed_nets.txt", "w") as file:
+            file.writelines(f"{name}\n" for name in sorted(names))
+        print(f"round {attempt}: routing {len(names)} nets", flush=True)
+        status = subprocess.run(["openroad", "-python", "-exit", __file__, "route_once",
+                                 def_file, f"{work}/routed_nets.txt", work]).returncode
+        if status == 0:
+            return
+        if status != 2:
+            sys.exit(f"routing round {attempt} failed")
+        names = sorted(set(names) | set(read_names(f"{work}/blocking_nets.txt")))
+    sys.exit("held nets still block the changed ones after four rounds")
 
 
 # pins and routing of the named nets, as DEF text from the NETS section
@@ -316,6 +343,8 @@ if __name__ == "__main__":
     step = sys.argv[1] if len(sys.argv) > 1 else ""
     if step == "route" and len(sys.argv) == 5:
         route(*sys.argv[2:5])
+    elif step == "route_once" and len(sys.argv) == 5:
+        route_once(*sys.argv[2:5])
     elif step == "splice" and len(sys.argv) == 6:
         splice(*sys.argv[2:6])
     else:

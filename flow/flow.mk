@@ -108,14 +108,15 @@ synth: source
 # the netlist change on spare cells, then the touched nets alone routed again on the layers below the
 # straps' vias, with every other wire held
 ECO_SIGNAL_LAYERS ?= M2-M4
-export ECO_SIGNAL_LAYERS
+ECO_ROUTE_ITERATIONS ?= 10
+export ECO_SIGNAL_LAYERS ECO_ROUTE_ITERATIONS
 route: synth
 	@$(MAKE) --no-print-directory recover VARIANT=b0 BUILD_DIR=$(B0_BUILD_DIR)
 	@$(STAGE) $(BUILD_DIR)/5_1_eco.odb \
 	  "$(OPENROAD) -python -exit eco/metal.py $(B0_BUILD_DIR)/7_recovered.odb $(BUILD_DIR)/5_1_eco $(BUILD_DIR)/reports/eco_changes.txt $(BUILD_DIR)/reports/eco_nets.txt 2>&1 | tee $(BUILD_DIR)/5_1_eco.log" \
 	  $(B0_BUILD_DIR)/7_recovered.odb eco/metal.py
-	@STAGE_SETTINGS="ECO_SIGNAL_LAYERS ROUTE_ADJUSTMENT ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
-	  "$(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
+	@STAGE_SETTINGS="ECO_SIGNAL_LAYERS ROUTE_ADJUSTMENT ECO_ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
+	  "$(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/eco_route/routed_nets.txt $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
 	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_nets.txt eco/metal_route.py flow/kit.tcl
 else
 place: global-place
@@ -141,9 +142,10 @@ route: cts
 
 endif
 
-# The compact derivative's routed database missed hold at ff by 2.2 ps at one scan input, so an ECO
-# on the routed database clocks the registers that miss the margin earlier (run record 15).
-ifeq ($(VARIANT),compact)
+# The compact derivative's routed database missed hold at ff by 2.2 ps at one scan input, and B0's
+# by 2.8 ps at the same input, so an ECO on the routed database clocks the registers that miss the
+# margin earlier (run records 15 and 17).
+ifneq ($(filter compact b0,$(VARIANT)),)
 ROUTED = 5_2_hold
 route-eco: route
 	@STAGE_SETTINGS="ECO_ROUTED_HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/5_2_hold.odb \

@@ -59,7 +59,7 @@ if [[ $VARIANT == b1 ]]; then
   step reset_crossing python3 tests/reset_crossing.py "$build/6_final.v"
   step reset_crossing_b0 fails_before_fix "$b0/7_recovered.v"
   step metal_only openroad -python -exit eco/metal_compare.py "$b0/7_recovered.odb" "$build/6_final.odb" \
-    --nets "$build/reports/eco_nets.txt" --drc "$build/eco_route/route_drc.rpt"
+    --nets "$build/eco_route/routed_nets.txt" --drc "$build/eco_route/route_drc.rpt"
   step vt_shares openroad -python -exit flow/vt_shares.py "$build/6_final.odb"
   step utilization openroad -python -exit flow/check_floorplan.py "$build/6_final.odb"
   step leakage_ss make leakage-ss LEAKAGE_ACTIVITY="$out/activity/activity.tcl" LEAKAGE_DATABASES="$b0/7_recovered $build/6_final"
