@@ -339,3 +339,42 @@ the DAC block must keep its own bumps clear of them.
 .. include:: integration_tables_compact.rst
    :start-after: .. part: chains
    :end-before: .. part: end
+
+Revisions B0 and B1
+-------------------
+
+Revision B0 is the block above with spare cells, for a chip that wants its
+first fix after tape-out to be a metal-only change. Its netlist, outline,
+pins, bumps, modes, clocks, resets, port budgets, supply rules and scan
+chains are those of release 1.0, and it is handed over from its own leakage
+recovery (``7_recovered`` of ``build/seg_channel_b0``), with views written by
+``make views VARIANT=b0 VIEW_SOURCE=7_recovered``. The tables of
+``doc/integration_tables_b0.rst`` are generated from that build as for the
+block above, and its port budgets differ from release 1.0's only by the few
+picoseconds that the changed placement and hold ECO move.
+
+Revision B1 is a metal-only change of B0's recovered database (:doc:`spec`,
+Revisions). For the chip:
+
+- The outline, the pins and the abstract LEF are those of B0, and every
+  cell, filler and tap stands where B0 has it. Sign-off's ``frozen`` check
+  holds the base layers, placement, ports, pin shapes and order, and the
+  outline against B0, and the project's comparison holds every supply
+  shape.
+- The GDS differs from B0's in the masks from M1 to M6 and from V1 to V5,
+  where 34 nets are routed again. V6 and every layer above it are B0's.
+- The netlist connects 15 spare cells, and the timing views are written
+  again from B1's database, with ``make views VARIANT=b1``. Their budgets
+  are in ``doc/integration_tables_b1.rst``.
+- ``ID`` reads 0x53454722, and software can tell B1 from B0 and release 1.0
+  (0x53454712) by its version field.
+- A transfer gets ERROR while the sample domain is held in reset, with or
+  without ``clk_smp``, and the ERROR window ends when that domain has left
+  reset (:doc:`interface`, Reset values and windows). With release 1.0 and
+  B0 the chip must run ``clk_smp`` for two edges after releasing
+  ``smp_rst_n`` before it makes a transfer, or the first transfer hangs
+  until the next reset. B1 lifts that condition.
+- The reset pins of the fabric-side reset synchronizer are driven from the
+  sample synchronizer's output flop instead of the port. This crossing lies
+  inside the block and is bounded by its own 1.0 ns maximum delay from
+  ``clk_smp`` to ``clk_fab``. The port ``smp_rst_n`` keeps its timing.

@@ -148,8 +148,6 @@ for name in ("u_ahb_slave.u_smp_reset_fab.stage_reg", "u_ahb_slave.u_smp_reset_f
 # ID version 2: bit 4 clears and bit 5 sets when a completing read executes at word 0
 bit4 = inst("u_regbank.ack_rdata\\[4\\]_reg")
 bit5 = inst("u_regbank.ack_rdata\\[5\\]_reg")
-address = {k: pin(inst(f"u_regbank.cmd_addr\\[{k}\\]_reg"), "QN").getNet() for k in range(2, 7)}
-execute_n = pin(inst("u_regbank.execute_reg"), "QN").getNet()
 
 
 def root(start):
@@ -162,15 +160,15 @@ def root(start):
         current = pin(driver.getInst(), "A").getNet()
 
 
-def hold_select(flop_inst):
+def hold_pins(flop_inst):
     # the response flops load under one select, the partner of the flop's own QN in its D gate
     gate = pin(flop_inst, "D").getNet().getFirstOutput().getInst()
     own = pin(flop_inst, "QN").getNet()
-    pins = {iterm.getMTerm().getName(): iterm.getNet() for iterm in gate.getITerms() if iterm.getIoType() == "INPUT"}
+    pins = {iterm.getMTerm().getName(): iterm for iterm in gate.getITerms() if iterm.getIoType() == "INPUT"}
     pairs = {"A1": "A2", "A2": "A1"}
-    for name, attached in pins.items():
-        if attached == own and name in pairs:
-            return gate.getMaster().getName().split("_")[0], root(pins[pairs[name]])
+    for name, iterm in pins.items():
+        if iterm.getNet() == own and name in pairs:
+            return gate, iterm, pins[pairs[name]]
     sys.exit(f"the D gate of {flop_inst.getName()} ({gate.getMaster().getName()}) has no hold select")
 
 
@@ -182,30 +180,68 @@ def inputs_of(select):
 
 # bit 4 holds through AOI21 on !complete, bit 5 through OAI21 on complete; both selects come from
 # one OA22/OAI22 pair on the same inputs, which shows that the first is exactly !complete
-gate4, not_complete = hold_select(bit4)
-gate5, complete = hold_select(bit5)
-kind4, inputs4 = inputs_of(not_complete)
-kind5, inputs5 = inputs_of(complete)
-if (gate4, gate5, kind4, kind5) != ("AOI21x1", "OAI21x1", "OA22x2", "OAI22x1") or inputs4 != inputs5:
-    sys.exit(f"the response's load selects are not the expected pair: {gate4} {kind4} {inputs4}, {gate5} {kind5} {inputs5}")
-print(f"hold select of the response: {not_complete.getName()} (D gates {gate4}, {gate5})")
+gate4, own4, select4 = hold_pins(bit4)
+gate5, own5, select5 = hold_pins(bit5)
+kind4, inputs4 = inputs_of(root(select4.getNet()))
+kind5, inputs5 = inputs_of(root(select5.getNet()))
+names = (gate4.getMaster().getName().split("_")[0], gate5.getMaster().getName().split("_")[0], kind4, kind5)
+if names != ("AOI21x1", "OAI21x1", "OA22x2", "OAI22x1") or inputs4 != inputs5:
+    sys.exit(f"the response's load selects are not the expected pair: {names} {inputs4} {inputs5}")
+not_complete = select4.getNet()
+print(f"hold select of ack_rdata[4]: {not_complete.getName()}, from {root(not_complete).getName()}")
 
-here = centre(bit4)
-d4_old = pin(bit4, "D").getNet()
+# Word 0 and execute are taken from buffered copies of the flops' outputs, away from the read
+# multiplexer's paths, which leave 9 to 40 ps at SS on the flops' own nets (run record 18).
+
+
+def buffered(flop_name, buffer_name):
+    source = pin(inst(flop_name), "QN").getNet()
+    chosen = [iterm.getInst() for iterm in source.getITerms()
+              if iterm.getIoType() == "INPUT" and iterm.getInst().getName() == buffer_name
+              and iterm.getInst().getMaster().getName().startswith("BUF")]
+    if not chosen:
+        sys.exit(f"{buffer_name} does not buffer the QN of {flop_name}")
+    return pin(chosen[0], "Y").getNet()
+
+
+address_n = {2: buffered("u_regbank.cmd_addr\\[2\\]_reg", "place5659"),
+             3: buffered("u_regbank.cmd_addr\\[3\\]_reg", "place5658"),
+             4: buffered("u_regbank.cmd_addr\\[4\\]_reg", "place5657"),
+             5: buffered("u_regbank.cmd_addr\\[5\\]_reg", "hold7492"),
+             6: buffered("u_regbank.cmd_addr\\[6\\]_reg", "place5655")}
+execute_n = buffered("u_regbank.execute_reg", "place5651")
+print("taps: " + ", ".join(f"!cmd_addr[{k}] {tap.getName()}" for k, tap in address_n.items()) + f", !execute {execute_n.getName()}")
+
 d5_old = pin(bit5, "D").getNet()
-nets = {name: new_net(f"eco_id_{name}") for name in ("addr45_n", "exec45", "addr23", "exec456", "word0_n", "load_n", "d4", "d5_old_n", "d5")}
-wire(spare("NAND2x1", here, "!(cmd_addr[4]==0 & cmd_addr[5]==0)"), {"A": address[4], "B": address[5]}, ("Y", nets["addr45_n"]))
-wire(spare("NOR2x1", here, "execute & cmd_addr[5:4]==0"), {"A": execute_n, "B": nets["addr45_n"]}, ("Y", nets["exec45"]))
-wire(spare("AND2x2", here, "cmd_addr[3:2]==0"), {"A": address[2], "B": address[3]}, ("Y", nets["addr23"]))
-wire(spare("AND2x2", here, "execute & cmd_addr[6:4]==0"), {"A": address[6], "B": nets["exec45"]}, ("Y", nets["exec456"]))
-wire(spare("NAND2x1", here, "!(execute & word==0)"), {"A": nets["addr23"], "B": nets["exec456"]}, ("Y", nets["word0_n"]))
-wire(spare("OR2x2", here, "!(complete & execute & word==0)"), {"A": nets["word0_n"], "B": not_complete}, ("Y", nets["load_n"]))
-wire(spare("AND2x2", here, "ack_rdata[4] D, cleared at an ID read"), {"A": d4_old, "B": nets["load_n"]}, ("Y", nets["d4"]))
-wire(spare("INVx1", centre(bit5), "!ack_rdata[5] D of release 1.0"), {"A": d5_old}, ("Y", nets["d5_old_n"]))
-wire(spare("OAI21x1", centre(bit5), "ack_rdata[5] D, set at an ID read"),
+nets = {name: new_net(f"eco_id_{name}") for name in
+        ("hold_a1", "hold_a2", "load", "d5_old_n", "d5", "addr23_n", "addr56_n", "addr2356", "word_n", "word0", "word0_n")}
+
+# gates at the response flops first, so that they take the nearest spares
+here = centre(bit4)
+wire(spare("OR2x2", here, "ack_rdata[4] hold term A2: !complete | (execute & word==0)"),
+     {"A": not_complete, "B": nets["word0"]}, ("Y", nets["hold_a2"]))
+wire(spare("NOR2x1", here, "complete & execute & word==0"), {"A": not_complete, "B": nets["word0_n"]}, ("Y", nets["load"]))
+wire(spare("OR2x2", here, "ack_rdata[4] hold term A1: QN | load, so an ID read loads 0"),
+     {"A": own4.getNet(), "B": nets["load"]}, ("Y", nets["hold_a1"]))
+connect(own4, nets["hold_a1"])
+connect(select4, nets["hold_a2"])
+here = centre(bit5)
+wire(spare("INVx1", here, "!ack_rdata[5] D of release 1.0"), {"A": d5_old}, ("Y", nets["d5_old_n"]))
+wire(spare("OAI21x1", here, "ack_rdata[5] D, set at an ID read"),
      {"A1": nets["word0_n"], "A2": not_complete, "B": nets["d5_old_n"]}, ("Y", nets["d5"]))
-connect(pin(bit4, "D"), nets["d4"])
 connect(pin(bit5, "D"), nets["d5"])
+
+# the decode beside the taps, the gate on the most critical tap at its buffer
+wire(spare("NAND2x1", centre(address_n[4].getFirstOutput().getInst()), "!(cmd_addr[6:2]==0)"),
+     {"A": nets["addr2356"], "B": address_n[4]}, ("Y", nets["word_n"]))
+taps = [address_n[k].getFirstOutput().getInst() for k in (2, 3, 5, 6)] + [execute_n.getFirstOutput().getInst()]
+here = (sum(centre(tap)[0] for tap in taps) // len(taps), sum(centre(tap)[1] for tap in taps) // len(taps))
+wire(spare("NAND2x1", here, "!(cmd_addr[3:2]==0)"), {"A": address_n[2], "B": address_n[3]}, ("Y", nets["addr23_n"]))
+wire(spare("NAND2x1", here, "!(cmd_addr[6:5]==0)"), {"A": address_n[5], "B": address_n[6]}, ("Y", nets["addr56_n"]))
+wire(spare("NOR2x1", here, "cmd_addr[6:5]==0 & cmd_addr[3:2]==0"), {"A": nets["addr23_n"], "B": nets["addr56_n"]},
+     ("Y", nets["addr2356"]))
+wire(spare("NOR2x1", here, "execute & word==0"), {"A": execute_n, "B": nets["word_n"]}, ("Y", nets["word0"]))
+wire(spare("OR2x2", here, "!(execute & word==0)"), {"A": execute_n, "B": nets["word_n"]}, ("Y", nets["word0_n"]))
 
 # the record: spares used and where, and every net whose pins changed
 with open(record, "w") as out:

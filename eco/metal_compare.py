@@ -68,8 +68,10 @@ def connections(block):
 
 
 pins_before, pins_after = connections(start), connections(result)
-check(pins_before.keys() == pins_after.keys(),
-      f"nets_added {len(pins_after.keys() - pins_before.keys())} nets_removed {len(pins_before.keys() - pins_after.keys())}")
+# a fix may add nets between spares, each of them listed, and removes none
+added = pins_after.keys() - pins_before.keys()
+removed = pins_before.keys() - pins_after.keys()
+check(added <= touched and not removed, f"nets_added {len(added)} nets_removed {len(removed)} {listed(added - touched)}".rstrip())
 reconnected = {name for name in pins_before.keys() & pins_after.keys() if pins_before[name] != pins_after[name]}
 check(reconnected <= touched, f"nets_reconnected {len(reconnected)} {listed(reconnected)}".rstrip())
 unknown = touched - pins_after.keys()
@@ -116,16 +118,17 @@ def via_layers(name):
 rerouted = set()
 layers = set()
 unrouted = []
-for name in sorted(pins_before.keys() & pins_after.keys()):
+for name in sorted(pins_after.keys()):
     old_net, new_net = start.findNet(name), result.findNet(name)
-    if old_net.isSpecial() or new_net.isSpecial():
+    if new_net.isSpecial() or (old_net is not None and old_net.isSpecial()):
         continue
+    old_wire = None if old_net is None else old_net.getWire()
     new_wire = new_net.getWire()
     if new_wire is None and len(pins_after[name]) > 1:
         unrouted.append(name)
-    if raw(old_net.getWire()) == raw(new_wire):
+    if raw(old_wire) == raw(new_wire):
         continue
-    difference = shapes(old_net.getWire()) ^ shapes(new_wire)
+    difference = shapes(old_wire) ^ shapes(new_wire)
     if not difference:
         print(f"note: {name} is stored differently with the same shapes")
         continue

@@ -107,7 +107,7 @@ synth: source
 
 # the netlist change on spare cells, then the touched nets alone routed again on the layers below the
 # straps' vias, with every other wire held
-ECO_SIGNAL_LAYERS ?= M2-M4
+ECO_SIGNAL_LAYERS ?= M2-M6
 ECO_ROUTE_ITERATIONS ?= 10
 export ECO_SIGNAL_LAYERS ECO_ROUTE_ITERATIONS
 route: synth

@@ -16,6 +16,40 @@ seg_channel,setup_slack_ns,0.016857
 seg_channel,synth_cells,47776
 seg_channel,timed_endpoints,38758
 seg_channel,wire_length_um,460100
+seg_channel_b0,bench_latency_cycles,10
+seg_channel_b0,bench_samples_per_cycle,32
+seg_channel_b0,bench_workload_end_ns,22585
+seg_channel_b0,bench_workload_start_ns,18488
+seg_channel_b0,cell_area_um2,8220.36
+seg_channel_b0,core_area_um2,37032.3
+seg_channel_b0,die_area_um2,37872.5
+seg_channel_b0,excepted_endpoints,200
+seg_channel_b0,exceptions,10
+seg_channel_b0,hold_slack_ns,0.003689
+seg_channel_b0,max_delays_ns,1
+seg_channel_b0,period_ns,1
+seg_channel_b0,power_mw,66.406
+seg_channel_b0,setup_slack_ns,0.010947
+seg_channel_b0,synth_cells,47776
+seg_channel_b0,timed_endpoints,38758
+seg_channel_b0,wire_length_um,461055
+seg_channel_b0_recovered,bench_latency_cycles,10
+seg_channel_b0_recovered,bench_samples_per_cycle,32
+seg_channel_b0_recovered,bench_workload_end_ns,22585
+seg_channel_b0_recovered,bench_workload_start_ns,18488
+seg_channel_b0_recovered,cell_area_um2,8220.36
+seg_channel_b0_recovered,core_area_um2,37032.3
+seg_channel_b0_recovered,die_area_um2,37872.5
+seg_channel_b0_recovered,excepted_endpoints,200
+seg_channel_b0_recovered,exceptions,10
+seg_channel_b0_recovered,hold_slack_ns,0.003843
+seg_channel_b0_recovered,max_delays_ns,1
+seg_channel_b0_recovered,period_ns,1
+seg_channel_b0_recovered,power_mw,65.8978
+seg_channel_b0_recovered,setup_slack_ns,0.005401
+seg_channel_b0_recovered,synth_cells,47776
+seg_channel_b0_recovered,timed_endpoints,38758
+seg_channel_b0_recovered,wire_length_um,461055
 seg_channel_compact,bench_latency_cycles,10
 seg_channel_compact,bench_samples_per_cycle,32
 seg_channel_compact,bench_workload_end_ns,22585

@@ -23,10 +23,11 @@ reason = "rst_n of the sample domain asserts with smp_rst_n through its synchron
 [frozen]
 start = "$b0/7_recovered.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only fix on spare cells: every cell and filler stays as placed, and the touched nets are routed again on M2 to M4 alone, so every strap, wire and via from V4 up stays as taped out; the rails on M1 and M2 are compared shape by shape by the project's own check, since the new pin vias add M1 pads and M2 also carries the rerouted signals"
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a metal-only fix on spare cells: every cell and filler stays as placed and only the touched nets are routed again, on M2 to M6, so every shape from V6 up stays as taped out, and the rails and straps on M1 to M6 are compared shape by shape by the project's own check, since those layers also carry the rerouted signals"
 
-# the fix connects spares that B0 already leaks through, so leakage must not rise over B0's recovered figure
+# the fix connects spares that B0 already leaks through, so leakage must not rise over B0's recovered
+# 0.807 mW at TT with the workload's activity (run 17)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.920
+max = 0.808

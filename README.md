@@ -15,6 +15,9 @@ slack to spare to a higher threshold voltage of the same footprint, and the
 recovered design is the one handed to chip integration. Release 1.1 adds
 `seg_channel_compact`, the same netlist on an L of 70% starting utilization
 instead of 50%, signed off and leakage-recovered beside release 1.0.
+Release 1.2 adds revision B0, release 1.0's netlist and outline with spare
+cells, and revision B1, a metal-only ECO on B0 that fixes two faults of the
+host handshake around a sample reset and reads a new `ID` version.
 
 ![Recovered layout](runs/recovered.png)
 
@@ -117,6 +120,30 @@ The derivative saves 8,848 um2 of bounding box per channel against release
 1.0 (37,873 to 29,025 um2, 23%), and 35,392 um2 on a chip of four channels.
 The die area of the L falls from 31,560 to 22,713 um2.
 
+## Revisions B0 and B1
+
+![B0 placement with spare clusters](runs/b0/placed_spares.png)
+
+B0 is release 1.0's netlist on release 1.0's outline, pins and bumps, with
+61 clusters of 20 spare cells on a grid of about 18 um over the L (1,220
+cells, 148.5 um2, about 1.8% of the standard-cell area). Every register lies
+within 26.2 um of a cluster. The spares are tied low, RVT, outside the scan
+chains and kept through repair (specification, Floorplan, Spare cells). The
+picture is B0's placement with the clusters in blue.
+
+B1 is a metal-only change of B0's recovered database that uses 15 of the
+spares (specification, Revisions). It registers the sample reset's
+assertion once in `clk_fab` before the slave's responses read it (finding
+T1 of `doc/design_review.rst`), takes the fabric side's copy of the sample
+reset from the sample domain's own synchronized reset (T2), and sets the
+version field of `ID` to 2 (T3). No cell is added, moved, resized or
+swapped. The RTL and bench of B1 are release 1.0's with `eco/b1_rtl.patch`
+and `eco/b1_bench.patch` applied to a copy in the build folder.
+
+B0_TABLE_PLACEHOLDER
+
+B1_TABLE_PLACEHOLDER
+
 ## RTL freeze
 
 The RTL is frozen at commit e63d4e5. Its last three changes each answered a
@@ -211,9 +238,11 @@ The test command, which CI runs:
 
 It regenerates the bench cases from the model and compares them, runs
 `signoff run signoff/seg_channel.toml --only lock,design,bench,coverage,mutants`,
-the four-state simulation, and for each outline the flow through global
-placement, the early sign-off on the placed database and the floorplan
-check. Other targets:
+the four-state simulation, and for each outline and for B0 the flow through
+global placement, the early sign-off on the placed database and the
+floorplan check. It then writes B1's patched RTL and bench, runs that bench
+(`--only design,bench` of `signoff/seg_channel_b1.toml`), and runs the
+reset-crossing check on its small cases. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final` (the frozen design's database, DEF, netlist, SPEF and GDS),
 `make recover` (the leakage ECO on that database, which writes
@@ -240,6 +269,20 @@ clock tree (`CLOCK_TREE=stock` or `region`) and global route on a placed
 database copied into a folder of its own, and `make paths` writes the worst
 paths of a routed or recovered database.
 
+`VARIANT=b0` builds revision B0 into `build/seg_channel_b0/` from release
+1.0's floorplan and global placement (in `build/seg_channel/`, or
+`BASE_BUILD_DIR`), adds the spares, takes the routed hold ECO, and signs off
+with `signoff/seg_channel_b0.toml` and `signoff/seg_channel_b0_recovered.toml`.
+`VARIANT=b1` writes the patched RTL and bench into
+`build/seg_channel_b1/source/` (`make source`), synthesizes them as the
+reference for equivalence, applies `eco/metal.py` and `eco/metal_route.py` to
+B0's recovered database (which it builds first), and signs off with
+`signoff/seg_channel_b1.toml`. Its `make signoff` also runs the reset-crossing
+check on B1's netlist and, expecting a failure, on B0's, and compares B1 with
+B0 cell by cell and shape by shape (`eco/metal_compare.py`). `make findings`
+runs B1's bench on release 1.0's RTL, where the run `smp_clock_stopped`
+must hang, and `make spare-image` draws the spare clusters over a placement.
+
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
@@ -254,9 +297,9 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `sim/` | simulation model of the `fakeram7_64x256` macro |
 | `model/` | bit-exact Python reference model |
 | `tb/` | self-checking testbench and the four-state bench |
-| `tests/` | generated bench cases with their generator, own check scripts (four-state, scan shift) |
+| `tests/` | generated bench cases with their generator, own check scripts (four-state, scan shift, reset crossing) and the reset-crossing check's cases |
 | `constraints/` | one SDC for each mode |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS and view stages, CI and sign-off steps |
-| `eco/` | leakage-recovery ECO on the routed database, and the compact derivative's hold ECO |
-| `signoff/` | sign-off configurations of the frozen and the recovered design of both outlines, their shared part, the generated bump patterns, the locked limits and the pending list |
-| `runs/` | table of runs and their records, pictures and path lists (`runs/compact/` for the derivative) |
+| `eco/` | leakage-recovery ECO on the routed database, the routed hold ECO, and revision B1's patches, netlist change, routing and comparison |
+| `signoff/` | sign-off configurations of the frozen and the recovered design of both outlines and of B0, of B1, their shared part, the generated bump patterns, the locked limits and the pending list |
+| `runs/` | table of runs and their records, pictures and path lists (`runs/compact/`, `runs/b0/` and `runs/b1/` for the derivative and the revisions) |
