@@ -1068,22 +1068,29 @@ nearest to the logic it serves.
        The inverter beside it gives ``rst_n``, which the reset pins of both
        flops of ``u_smp_reset_fab`` take in place of the buffered port.
    * - ``ID`` version 2
-     - 2 ``NAND2x1``, ``NOR2x1``, 3 ``AND2x2``, ``OR2x2``, ``INVx1``,
-       ``OAI21x1``
-     - The spares form ``execute`` with word 0 from the ``QN`` outputs of
-       ``execute`` and ``cmd_addr[6:2]``, and with the response's load
-       select (``!complete``) a net that is low when an ``ID`` read loads the
-       response. ``ack_rdata[4]`` then loads 0 and ``ack_rdata[5]`` loads 1
-       at such a read, and their other loads are unchanged.
+     - 3 ``NAND2x1``, 3 ``NOR2x1``, 3 ``OR2x2``, ``INVx1``, ``OAI21x1``
+     - Beside the buffered copies of the ``QN`` outputs of ``cmd_addr[6:2]``
+       and ``execute``, the spares form ``execute`` with word 0 and its
+       complement. At ``ack_rdata[4]`` they widen the hold term of its D gate
+       to ``(QN | load) & (!complete | word0)``, which loads 0 when an ``ID``
+       read completes, and at ``ack_rdata[5]`` an ``OAI21`` after its D gate
+       sets the bit at such a read. Every other load is unchanged.
 
 The load select is found by structure: ``ack_rdata[4]`` holds through an
 ``AOI21`` on ``!complete`` and ``ack_rdata[5]`` through an ``OAI21`` on
 ``complete``, and both selects come from an ``OA22`` and ``OAI22`` pair on
-the same four inputs. The script stops if any of this differs.
+the same four inputs. The script stops if any of this differs. The read
+path into ``ack_rdata[4]`` and the flops' own outputs of ``cmd_addr`` and
+``execute`` have 9 to 40 ps at SS, so the change leaves them alone. It uses
+the hold term, with 246 and 800 ps, and buffered copies of the outputs,
+with 27 to 475 ps, and the gate that reads ``cmd_addr[4]`` stands beside
+that copy's buffer.
 
-Only the touched nets are routed again, on M2 to M4, while every other net
-keeps its wires and vias. The cells, the fill, the rails on M1 and M2, and
-every shape from V4 up are those of B0, so the fix cuts the masks of V1, M2,
-V2, M3, V3 and M4 again, and ``eco/metal_compare.py`` checks that against
-B0. The run record of the change lists the spares, the nets and the
-layers.
+Only the touched nets are routed again, on M2 to M6, while every other
+net keeps its wires and vias. A held net whose wire blocks a changed pin
+is released and the routing repeated. The cells, the fill and every supply
+shape are those of B0. Nets that get a new load lose their old wires on M5
+and M6 too, so the fix cuts the masks of M1 (new pin vias' pads) to M6 and
+V1 to V5 again, and V6 and every layer above stay as taped out.
+``eco/metal_compare.py`` checks all of this against B0, and the run record
+of the change lists the spares, the nets and the layers.

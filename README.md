@@ -140,7 +140,34 @@ version field of `ID` to 2 (T3). No cell is added, moved, resized or
 swapped. The RTL and bench of B1 are release 1.0's with `eco/b1_rtl.patch`
 and `eco/b1_bench.patch` applied to a copy in the build folder.
 
-B0_TABLE_PLACEHOLDER
+Figures of B0 from run 17 (`runs/17_revision_b0.rst`): the build of
+commits c84674b and a1d0345 on 8 threads, and `signoff run --record` of both
+configurations from commit a1d0345 with the lock beside it. Limits are those
+of `seg_channel`.
+
+| Target | Limit | B0 recovered (frozen) | Run, commit |
+|---|---|---|---|
+| Bench, coverage, mutants | as release 1.0 | 10 runs pass on RTL and both netlists, 100% and 100%, 100% and 95% | run 17, a1d0345 |
+| Die outline, pins, bumps | release 1.0's | 215.136 by 176.040 um, notch 71.712 by 88.020 um, pins and bumps of release 1.0 | run 17 |
+| Spare cells | 1.5 to 2% of cell area, every register near a cluster | 1,220 cells in 61 clusters, 148.5 um2 (1.8%), every register within 26.2 um | run 17 |
+| Utilization over the L | | 54.8% routed, 54.3% without the spares | run 17 |
+| Setup, `func`, SS | met | +5.4 ps (+10.9 ps) | run 17 |
+| Setup, `shift`, SS | met | +4,692 ps (+4,695 ps) | run 17 |
+| Hold, `func` and `shift`, FF | met | +3.8 and +3.9 ps (+3.7 and +3.7 ps), both at `scan_in[5]` | run 17 |
+| SLVT and RVT shares, routed | 32% at most, 35% at least | 3.0%, 93.2% (13.5%, 61.6%) | run 17 |
+| Leakage at TT, workload | under 0.920 mW | 0.807 mW (0.924 mW) | run 17 |
+| Static IR drop, worst rail | 3% | 1.51% (1.51%) | run 17 |
+| Power, workload at TT | (no limit) | 65.90 mW (66.41 mW) | run 17 |
+| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on both netlists | run 17 |
+| DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 17 |
+
+The worst hold path at FF in both modes runs from `scan_in[5]` to the
+first flop of chain 5, `u_xtalk_tables.host_pick_q[0]_reg`. The input is
+timed from the `clk_smp` register at the mean arrival, and that flop is
+clocked later, so the routed design missed by 2.8 ps until the hold ECO
+swapped the buffers above it to SLVT. `runs/b0/paths.txt` lists the 10
+worst setup paths at SS in `func` and hold paths at FF in both modes of the
+recovered database, and `runs/b0/final.png` shows the frozen layout.
 
 B1_TABLE_PLACEHOLDER
 
