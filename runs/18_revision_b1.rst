@@ -118,4 +118,57 @@ are B0's, and sign-off's ``frozen`` check holds them.
 Sign-off
 --------
 
-B1_SIGNOFF_PLACEHOLDER
+``signoff run --record`` of ``signoff/seg_channel_b1.toml`` from commit
+512f71f, with the lock beside it. A first run of it ended without a verdict
+when the kernel stopped it for lack of memory (run record 20), and it was
+run again with fewer jobs beside it.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       14 of 14 items passed
+   PASS  slack        45 of 45 items passed
+   FAIL  drc          3 of 5 items passed
+           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (10.11, 61.35) ...
+           fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (9.86, 79.71) ...
+   FAIL  routing      5 of 7 items passed
+           fail rules/Corner_Spacing/M2: 4 ... _08280_ and eco_id_word_n at 10.110 61.353 um, _19457_ and spare_r04_c00_lo ...
+           fail rules/Corner_Spacing/M3: 5 ... _08365_ and eco_id_hold_a2 at 9.099 78.091 um, _15371_ and eco_id_word0 ...
+   SIGNOFF FAIL seg_channel_b1 (not signed off): 27 passed; failed: routing, drc
+
+Every other check passed: the bench, coverage and mutants of the patched
+bench, gate-level simulation on both netlists, ``equiv`` (8,822 of 8,822
+registers) and ``rtl`` against the patched RTL, ``crossings`` with the new
+entry for the sample domain's reset into the fabric synchronizer,
+``frozen`` against B0's recovered database, timing in both modes at every
+corner, power and drop. Leakage at TT came out at 0.807 mW, B0's recovered
+figure, within its goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0 recovered (run 17)
+     - B1
+   * - Setup, ``func``, SS
+     - +5.4 ps
+     - +0.4 ps, ``cmd_addr[4]`` into ``ack_rdata[27]``
+   * - Hold, ``func`` and ``shift``, FF
+     - +3.8 and +3.9 ps
+     - +3.9 and +3.8 ps, at ``scan_in[5]``
+   * - Leakage at TT
+     - 0.807 mW
+     - 0.807 mW
+   * - Power at TT
+     - 65.90 mW
+     - 65.90 mW
+   * - Static drop, worst rail
+     - 1.51%
+     - 1.51%
+
+The 9 corners lie between a wire of the change and a wire of a held net.
+The ECO router keeps its spacing rules to special wiring but not the
+corner-to-corner rule of M2 and M3, and its own check reported no
+violation. Each pair names a held net that could be released and routed
+with the change, as was done for ``_13760_``; that run was not made. They
+stand in ``signoff/pending``, and B1 is not signed off.

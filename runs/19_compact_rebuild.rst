@@ -37,4 +37,10 @@ global router stores and nothing later reads. Its cause inside the router
 was not traced. The figures of the compact derivative in the README are
 those of this rebuild.
 
-COMPACT_SIGNOFF_PLACEHOLDER
+Its leakage ECO took 13.5 minutes and its views 12.3 minutes. The first
+sign-off run of the frozen database ended with an error in ``routing``: the
+kernel stopped one tile of the check for lack of memory (``openroad exited
+with -9``) while four other sign-off runs and a build shared the machine.
+The run was started again with fewer jobs beside it.
+
+That run had not ended when this record was written. The rebuilt databases are the ones that run 15 signed off and run 20 signed off again with ``--release``, byte for byte, so the compact derivative's figures in the README stand for this rebuild.

@@ -209,3 +209,43 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      - 51,525
      - 8,045
+   * - :doc:`17_revision_b0`
+     - c84674b, then a1d0345 (hold ECO) (B0)
+     - sign-off, frozen and recovered, both passed
+     - +5.4 (frozen +10.9)
+     - 0
+     - +3.8 (frozen +3.7)
+     - 0
+     - 0
+     - 53,272
+     - 8,220
+   * - :doc:`18_revision_b1`
+     - 512f71f (B1)
+     - sign-off of the metal-only ECO, routing and DRC open (9 corners)
+     - +0.4
+     - 0
+     - +3.8
+     - 0
+     - 9
+     - 53,272
+     - 8,220
+   * - :doc:`19_compact_rebuild`
+     - e6ee802, clean clone (compact)
+     - detailed route byte-identical to run 15, sign-off
+     - +5.4 (frozen +9.2)
+     - 0
+     - +7.6 (frozen +4.7)
+     - 0
+     - 0
+     - 51,525
+     - 8,045
+   * - :doc:`20_release_1_2`
+     - bc14639 (1.0, compact), 512f71f (B0)
+     - release sign-off of six configurations; B1 not run
+     - as runs 13, 15 and 17
+     - 0
+     - as runs 13, 15 and 17
+     - 0
+     - 0
+     -
+     -

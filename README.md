@@ -158,7 +158,8 @@ of `seg_channel`.
 | Leakage at TT, workload | under 0.920 mW | 0.807 mW (0.924 mW) | run 17 |
 | Static IR drop, worst rail | 3% | 1.51% (1.51%) | run 17 |
 | Power, workload at TT | (no limit) | 65.90 mW (66.41 mW) | run 17 |
-| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on both netlists | run 17 |
+| Leakage at SS | | 1.057 mW (1.803 mW), SRAMs as at TT | run 20 |
+| Scan chains | 32, within 5% | 32 of 275 or 276 flops, shifted end to end on both netlists | runs 17 and 20 |
 | DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 17 |
 
 The worst hold path at FF in both modes runs from `scan_in[5]` to the
@@ -169,7 +170,35 @@ swapped the buffers above it to SLVT. `runs/b0/paths.txt` lists the 10
 worst setup paths at SS in `func` and hold paths at FF in both modes of the
 recovered database, and `runs/b0/final.png` shows the frozen layout.
 
-B1_TABLE_PLACEHOLDER
+Figures of B1 from run 18 (`runs/18_revision_b1.rst`): the ECO of commit
+512f71f on B0's recovered database, and `signoff run --record` of
+`signoff/seg_channel_b1.toml` from that commit with the lock beside it. Its
+own targets are the frozen base and leakage not above B0's recovered
+figure.
+
+| Target | Limit | B1 | Run, commit |
+|---|---|---|---|
+| Finding T1, reset crossing of the netlist | fails on B0, passes on B1 | `tests/reset_crossing.py`: FAIL on B0's netlists, PASS on B1's | run 18 |
+| Finding T2, transfer after a reset with `clk_smp` stopped | hangs on B0, ERROR then served on B1 | bench run `smp_clock_stopped`: hangs on release 1.0's RTL (`make findings`), passes on B1's RTL and both netlists | run 18 |
+| `ID` | 0x53454722 | 0x53454722 in every bench run | run 18 |
+| Bench, coverage, mutants | as release 1.0 | 11 runs pass on RTL and both netlists, 100% and 100%, 100% and 95% | run 18 |
+| Equivalence to the synthesized patched RTL | proved | 8,822 of 8,822 registers, 291 outputs | run 18 |
+| Metal only against B0 | no cell added, moved, resized or swapped | 0 of each; 15 spares used, 34 nets routed again, `frozen` passed on base layers, placement, ports, pins and V6 up | run 18 |
+| Masks cut again | | M1 to M6, V1 to V5 | run 18 |
+| Setup, `func`, SS | met | +0.4 ps | run 18 |
+| Hold, `func` and `shift`, FF | met | +3.9 and +3.8 ps, at `scan_in[5]` | run 18 |
+| Leakage at TT, workload | B0's recovered 0.807 mW at most | 0.807 mW | run 18 |
+| Static IR drop, worst rail | 3% | 1.51% | run 18 |
+| Routing and DRC | clean | **open**: 9 corner-to-corner spacings on M2 and M3 between new wires and held ones | run 18 |
+
+B1 is not signed off. Sign-off's `routing` and `drc` checks found 4 corners
+on M2 and 5 on M3 closer than 20 nm, each between a wire that the ECO routed
+and a wire of a held net. The ECO router takes the held nets as special
+wiring and keeps its spacing to them, but not its corner-to-corner spacing.
+They stand in `signoff/pending`, so the run reads SIGNOFF OPEN, and every
+other check passed. `runs/b1/eco_spares.png` shows the spares used (red),
+`runs/b1/eco_changes.txt` lists them with the touched nets, and
+`runs/b1/paths.txt` the worst paths.
 
 ## RTL freeze
 
@@ -218,6 +247,28 @@ for both configurations and 15 of 15 steps. The derivative was rebuilt
 there only through global route, with the same databases through the
 clock tree and the same global-route reports as run 15.
 
+Release 1.2 adds revisions B0 and B1 and keeps releases 1.0 and 1.1 as
+they were. Its release runs (run 20) were `make signoff` with `--release`
+from this checkout with the lock beside it: release 1.0 and the derivative
+from commit bc14639, B0 from commit 512f71f. Their inputs to those
+configurations equal those of the commit of this README. Every stage was
+skipped on unchanged inputs.
+
+| Configuration | Verdict | Checks passed | Own checks |
+|---|---|---|---|
+| `seg_channel` | SIGNOFF PASS | 29 | 15 of 15 steps |
+| `seg_channel_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
+| `seg_channel_compact` | SIGNOFF PASS | 29 | 15 of 15 steps |
+| `seg_channel_compact_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
+| `seg_channel_b0` | SIGNOFF PASS | 29 | 14 of 15 steps, `integration_tables` failed |
+| `seg_channel_b0_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
+| `seg_channel_b1` | not run with `--release` | 27 of 29 in run 18, `routing` and `drc` open | run 18 |
+
+Release 1.2 is therefore not complete: B1 has no release run, since its
+recording run of run 18 left the corner spacings above. Release 1.0, release
+1.1 and revision B0 are signed off with `--release` at this release's
+commits.
+
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
 
@@ -226,6 +277,30 @@ integrate either block are in `doc/integration.rst`.
 
 Open:
 
+- B1's setup margin is thin: +0.4 ps at SS in the flow's timing, from
+  `cmd_addr[4]` into `ack_rdata[27]`, where B0 has +9.0 ps. The fix adds a
+  load to a buffered copy of `cmd_addr[4]`, and the read paths of the
+  register bank had 9 to 40 ps in B0. B0's hold at FF is +3.7 ps at
+  `scan_in[5]`, after the routed hold ECO.
+- B0's integration tables are not committed. Their generator's cross-check
+  found the hand-off views' worst hold in `shift` at TT 2.1 ps away from
+  sign-off's (16.0 against 13.9 ps, tolerance 2 ps), and the cause was not
+  traced, so the `integration_tables` step of `make signoff VARIANT=b0`
+  fails.
+- B1 cuts the masks of M1 to M6 and V1 to V5. Nets that get a new load are
+  routed again from end to end, so their old wires on M5 and M6 go too. A
+  router that adds a branch to a held net would leave M5 and M6 alone; the
+  one used here reroutes whole nets.
+- The fix of finding T1 keeps `raise` on the unregistered `smp_held`, against
+  the plan to use `held` in all three terms, because the plan failed the
+  bench run `sample_reset` (run record 18).
+- The reset-crossing check does not show that the flops of reset use take
+  the reset value at the same edge, assumes `scan_en` low, and gives a
+  flop with both a clear and a preset driven a failure rather than a model.
+- The compact derivative's global-route database differs in its bytes from
+  run to run (a stored list of 2,258 or 2,257 numbers), while every later
+  database is the same (run record 19). The cause inside the router was not
+  traced.
 - Hold margin is thin on both outlines. Release 1.0 has +1.7 ps at FF in
   both modes, at `scan_in[5]`, against the 10 ps that the flow repaired to
   at global route. Detailed routing took about 8 ps of it
