@@ -348,10 +348,12 @@ first fix after tape-out to be a metal-only change. Its netlist, outline,
 pins, bumps, modes, clocks, resets, port budgets, supply rules and scan
 chains are those of release 1.0, and it is handed over from its own leakage
 recovery (``7_recovered`` of ``build/seg_channel_b0``), with views written by
-``make views VARIANT=b0 VIEW_SOURCE=7_recovered``. The tables of
-``doc/integration_tables_b0.rst`` are generated from that build as for the
-block above, and its port budgets differ from release 1.0's only by the few
-picoseconds that the changed placement and hold ECO move.
+``make views VARIANT=b0 VIEW_SOURCE=7_recovered``. Its pins and outline
+are release 1.0's, and its port budgets differ from release 1.0's by the
+few picoseconds that the changed placement and the hold ECO move. Its
+generated tables are not committed yet: their generator found the views'
+worst hold in ``shift`` at TT 2.1 ps away from sign-off's, over its 2 ps
+tolerance, and the cause was not traced.
 
 Revision B1 is a metal-only change of B0's recovered database (:doc:`spec`,
 Revisions). For the chip:
@@ -364,8 +366,9 @@ Revisions). For the chip:
 - The GDS differs from B0's in the masks from M1 to M6 and from V1 to V5,
   where 34 nets are routed again. V6 and every layer above it are B0's.
 - The netlist connects 15 spare cells, and the timing views are written
-  again from B1's database, with ``make views VARIANT=b1``. Their budgets
-  are in ``doc/integration_tables_b1.rst``.
+  again from B1's database, with ``make views VARIANT=b1``. Generated tables
+  of B1 are not committed, since B1 is not signed off (its routing and DRC
+  checks are open).
 - ``ID`` reads 0x53454722, and software can tell B1 from B0 and release 1.0
   (0x53454712) by its version field.
 - A transfer gets ERROR while the sample domain is held in reset, with or

@@ -286,7 +286,7 @@ Open:
   found the hand-off views' worst hold in `shift` at TT 2.1 ps away from
   sign-off's (16.0 against 13.9 ps, tolerance 2 ps), and the cause was not
   traced, so the `integration_tables` step of `make signoff VARIANT=b0`
-  fails.
+  fails. B1 has no generated tables either.
 - B1 cuts the masks of M1 to M6 and V1 to V5. Nets that get a new load are
   routed again from end to end, so their old wires on M5 and M6 go too. A
   router that adds a branch to a held net would leave M5 and M6 alone; the
@@ -316,7 +316,12 @@ Open:
   loads' centre for a region root and for a clock gate in `flow/cts.tcl`,
   and the database checks of `flow/bumps.py` and
   `flow/congestion_image.py`. The stage scripts were left as they are so
-  that release 1.0 rebuilds the same databases.
+  that release 1.0 rebuilds the same databases. Release 1.2 adds two more
+  (`duplicates --change --base e6ee802`): `flow/spare_image.py` repeats the
+  LEF and DEF reading of `flow/layout_image.py`, a stage input of release
+  1.0, and `eco/metal_compare.py` and `eco/metal_route.py` both walk a
+  net's wire shapes. The small netlists of `tests/cases/reset_crossing`
+  share most of their lines by design.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
   during PRBS frames, which no port shows and the specification does not
   forbid (specification, Verification).
