@@ -116,8 +116,8 @@ route: synth
 	  "$(OPENROAD) -python -exit eco/metal.py $(B0_BUILD_DIR)/7_recovered.odb $(BUILD_DIR)/5_1_eco $(BUILD_DIR)/reports/eco_changes.txt $(BUILD_DIR)/reports/eco_nets.txt 2>&1 | tee $(BUILD_DIR)/5_1_eco.log" \
 	  $(B0_BUILD_DIR)/7_recovered.odb eco/metal.py
 	@STAGE_SETTINGS="ECO_SIGNAL_LAYERS ROUTE_ADJUSTMENT ECO_ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
-	  "$(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/eco_route/routed_nets.txt $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
-	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_nets.txt eco/metal_route.py flow/kit.tcl
+	  "cat $(BUILD_DIR)/reports/eco_nets.txt eco/b1_released_nets.txt > $(BUILD_DIR)/reports/eco_route_nets.txt && $(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_route_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/eco_route/routed_nets.txt $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
+	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_nets.txt eco/b1_released_nets.txt eco/metal_route.py flow/kit.tcl
 else
 place: global-place
 	@STAGE=3_place $(STAGE) $(BUILD_DIR)/3_place.odb \
