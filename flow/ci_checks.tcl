@@ -14,9 +14,21 @@ foreach line [split $messages \n] {
 }
 kit_settings
 
-# every endpoint timed, every clock and port delay in place
-if {![check_setup -verbose]} {
-    lappend failures "check_setup reports unconstrained or unclocked objects"
+# every endpoint timed, every clock and port delay in place; a spare flop's clock pin is tied low
+# until a fix uses it, so it is the only object that may be unclocked
+utl::teeStringBegin
+set setup_clean [check_setup -verbose]
+set setup_report [utl::teeStringEnd]
+if {!$setup_clean} {
+    set others {}
+    foreach line [split $setup_report \n] {
+        if {[regexp {^\s+(\S+)$} $line -> object] && ![regexp {^spare_r\d+_c\d+_dff_\d+/CLK$} $object]} {
+            lappend others $object
+        }
+    }
+    if {[llength $others] > 0 || ![regexp {unclocked} $setup_report]} {
+        lappend failures "check_setup reports unconstrained or unclocked objects: [lrange $others 0 9]"
+    }
 }
 
 # every supply pin on its net, the grid itself is checked in the floorplan
