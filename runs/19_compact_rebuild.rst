@@ -43,4 +43,14 @@ kernel stopped one tile of the check for lack of memory (``openroad exited
 with -9``) while four other sign-off runs and a build shared the machine.
 The run was started again with fewer jobs beside it.
 
-That run had not ended when this record was written. The rebuilt databases are the ones that run 15 signed off and run 20 signed off again with ``--release``, byte for byte, so the compact derivative's figures in the README stand for this rebuild.
+The second run, with ``make signoff VARIANT=compact`` in the clone, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS seg_channel_compact_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   15 passed, 0 failed
+
+``record`` passed on both against run 15's rows, and leakage at SS went
+from 1.799 to 1.029 mW as in run 16, so the compact derivative's figures in
+the README are those of this rebuild.

@@ -299,8 +299,8 @@ Open:
   flop with both a clear and a preset driven a failure rather than a model.
 - The compact derivative's global-route database differs in its bytes from
   run to run (a stored list of 2,258 or 2,257 numbers), while every later
-  database is the same (run record 19). The cause inside the router was not
-  traced.
+  database is the same and the clean rebuild of run 19 signed off with run
+  15's figures. The cause inside the router was not traced.
 - Hold margin is thin on both outlines. Release 1.0 has +1.7 ps at FF in
   both modes, at `scan_in[5]`, against the 10 ps that the flow repaired to
   at global route. Detailed routing took about 8 ps of it
