@@ -364,7 +364,9 @@ Revisions). For the chip:
   outline against B0, and the project's comparison holds every supply
   shape.
 - The GDS differs from B0's in the masks from M1 to M6 and from V1 to V5,
-  where 34 nets are routed again. V6 and every layer above it are B0's.
+  where 34 nets are routed again (43 in the second routing). V6 and every
+  layer above it are B0's. B1 is not signed off yet: six corner spacings
+  of the rerouted wires are open.
 - The netlist connects 15 spare cells, and the timing views are written
   again from B1's database, with ``make views VARIANT=b1``. Generated tables
   of B1 are not committed, since B1 is not signed off (its routing and DRC

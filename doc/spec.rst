@@ -1088,7 +1088,8 @@ that copy's buffer.
 
 Only the touched nets are routed again, on M2 to M6, while every other
 net keeps its wires and vias. A held net whose wire blocks a changed pin
-is released and the routing repeated. The cells, the fill and every supply
+is released and the routing repeated, and the held nets named in
+``eco/b1_released_nets.txt`` are routed with the change. The cells, the fill and every supply
 shape are those of B0. Nets that get a new load lose their old wires on M5
 and M6 too, so the fix cuts the masks of M1 (new pin vias' pads) to M6 and
 V1 to V5 again, and V6 and every layer above stay as taped out.

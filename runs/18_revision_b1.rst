@@ -172,3 +172,33 @@ corner-to-corner rule of M2 and M3, and its own check reported no
 violation. Each pair names a held net that could be released and routed
 with the change, as was done for ``_13760_``; that run was not made. They
 stand in ``signoff/pending``, and B1 is not signed off.
+
+Second routing
+--------------
+
+Commit 0c7fae1 adds the nine held nets of those pairs to the routed ones
+(``eco/b1_released_nets.txt``), so that the router checks the corners
+between them and the change. The netlist change is the same. It routed 43
+nets (34 and the nine, ``_13760_`` again released in a second round) with
+no violation of its own, and the final timing gave +3.5 ps of setup at SS
+and +3.8 ps of hold at FF. ``eco/metal_compare.py`` passed with the same
+changed layers, and the project's own checks passed on the new netlist:
+four-state, the scan shift through all 32 chains, the reset-crossing check
+(PASS on B1, FAIL on B0), the Vt shares and the floorplan check.
+
+``signoff run --release`` of that build (``build/seg_channel_b1_try``) from
+commit 0c7fae1 passed 28 checks and failed the same two:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed
+           fail rules/Corner_Spacing/M2: 1 ... _21544_ and net5651 at 19.926 80.559 um
+           fail rules/Corner_Spacing/M3: 5 ... _05179_ and _20783_ at 4.023 50.862 um, _08397_ and net4750 at 13.959 70.062 um, ...
+   SIGNOFF FAIL seg_channel_b1 (not signed off): 28 passed; failed: routing, drc
+
+The nine corners are gone, and six new ones stand between the rerouted
+nets and other held nets. Releasing the neighbours of a change one ring at
+a time does not settle it. A router that checks the corner rule against
+held wiring, or a check of that rule inside the ECO's own loop, is needed;
+neither was written. ``signoff/pending`` lists the six corners.
+

@@ -6,9 +6,9 @@ checkout, with the lock beside it and against its rows in
 ``runs/signoff.csv``. Release 1.0 and the compact derivative ran ``make
 signoff SIGNOFF_FLAGS=--release`` from commit bc14639 on the build folders
 of runs 13 and 15, where every stage was skipped on unchanged inputs. B0
-ran the same from commit 512f71f on the build of run 17. B1 was not run with
-``--release``: its recording run (run 18) left two checks open, and a
-release run needs every check to pass.
+ran the same from commit 512f71f on the build of run 17. B1 was judged
+with ``signoff run --release`` from commit 0c7fae1 on its second routing,
+and failed ``routing`` and ``drc`` on six corner spacings (run record 18).
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +42,9 @@ release run needs every check to pass.
      - 30, ``frozen`` among them
      - (same run)
    * - ``seg_channel_b1``
-     - not run
-     - 27 of 29 in run 18
-     - not run
+     - SIGNOFF FAIL
+     - 28, ``routing`` and ``drc`` open
+     - run by hand, all passed (run record 18)
 
 Leakage at SS went from 1.799 to 1.049 mW for release 1.0 and from 1.799 to
 1.029 mW for the derivative, as in run 16, and from 1.803 to 1.057 mW for

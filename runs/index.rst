@@ -220,8 +220,8 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 53,272
      - 8,220
    * - :doc:`18_revision_b1`
-     - 512f71f (B1)
-     - sign-off of the metal-only ECO, routing and DRC open (9 corners)
+     - 512f71f, then 0c7fae1 (B1)
+     - sign-off of the metal-only ECO, routing and DRC open (9, then 6 corners)
      - +0.4
      - 0
      - +3.8
@@ -241,7 +241,7 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 8,045
    * - :doc:`20_release_1_2`
      - bc14639 (1.0, compact), 512f71f (B0)
-     - release sign-off of six configurations; B1 not run
+     - release sign-off: six configurations pass, B1 fails on 6 corners
      - as runs 13, 15 and 17
      - 0
      - as runs 13, 15 and 17

@@ -189,14 +189,16 @@ figure.
 | Hold, `func` and `shift`, FF | met | +3.9 and +3.8 ps, at `scan_in[5]` | run 18 |
 | Leakage at TT, workload | B0's recovered 0.807 mW at most | 0.807 mW | run 18 |
 | Static IR drop, worst rail | 3% | 1.51% | run 18 |
-| Routing and DRC | clean | **open**: 9 corner-to-corner spacings on M2 and M3 between new wires and held ones | run 18 |
+| Routing and DRC | clean | **open**: 9 corner-to-corner spacings on M2 and M3 between new wires and held ones; 6 after the second routing | run 18 |
 
 B1 is not signed off. Sign-off's `routing` and `drc` checks found 4 corners
 on M2 and 5 on M3 closer than 20 nm, each between a wire that the ECO routed
 and a wire of a held net. The ECO router takes the held nets as special
 wiring and keeps its spacing to them, but not its corner-to-corner spacing.
-They stand in `signoff/pending`, so the run reads SIGNOFF OPEN, and every
-other check passed. `runs/b1/eco_spares.png` shows the spares used (red),
+A second routing of commit 0c7fae1 released those nine held nets too: it
+gave +3.5 ps of setup, and its `--release` run passed 28 checks but left 6
+new corners, one on M2 and five on M3 (run record 18). They stand in
+`signoff/pending`, and every other check passed. `runs/b1/eco_spares.png` shows the spares used (red),
 `runs/b1/eco_changes.txt` lists them with the touched nets, and
 `runs/b1/paths.txt` the worst paths.
 
@@ -262,10 +264,10 @@ skipped on unchanged inputs.
 | `seg_channel_compact_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
 | `seg_channel_b0` | SIGNOFF PASS | 29 | 14 of 15 steps, `integration_tables` failed |
 | `seg_channel_b0_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
-| `seg_channel_b1` | not run with `--release` | 27 of 29 in run 18, `routing` and `drc` open | run 18 |
+| `seg_channel_b1` | SIGNOFF FAIL, second routing from 0c7fae1 | 28, `routing` and `drc` open (6 corners) | own checks run by hand, all passed (run 18) |
 
-Release 1.2 is therefore not complete: B1 has no release run, since its
-recording run of run 18 left the corner spacings above. Release 1.0, release
+Release 1.2 is therefore not complete: B1's release run failed on the
+corner spacings above. Release 1.0, release
 1.1 and revision B0 are signed off with `--release` at this release's
 commits.
 
