@@ -1086,11 +1086,13 @@ the hold term, with 246 and 800 ps, and buffered copies of the outputs,
 with 27 to 475 ps, and the gate that reads ``cmd_addr[4]`` stands beside
 that copy's buffer.
 
-Only the touched nets are routed again, on M2 to M6, while every other
-net keeps its wires and vias. A held net whose wire blocks a changed pin
-is released and the routing repeated, and the held nets named in
-``eco/b1_released_nets.txt`` are routed with the change. The cells, the fill and every supply
-shape are those of B0. Nets that get a new load lose their old wires on M5
+The touched nets lose their wires and are routed again in B0's whole
+database. Global routing gives them guides on M2 to M6, and every other net
+keeps its wires and has no guide, so the detailed router checks the new
+wires against all others, corner-to-corner spacing included. The router may
+move a neighbour's wire to clear a violation. Such a net is listed with the
+changed ones, and its new wires are held to the same layers. The cells, the
+fill and every supply shape are those of B0. Nets that get a new load lose their old wires on M5
 and M6 too, so the fix cuts the masks of M1 (new pin vias' pads) to M6 and
 V1 to V5 again, and V6 and every layer above stay as taped out.
 ``eco/metal_compare.py`` checks all of this against B0, and the run record

@@ -5,7 +5,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from metal_route import patches, read_names  # noqa: E402
+from metal_route import patches, raw, read_names  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("start")
@@ -79,13 +79,6 @@ check(not unknown, f"listed nets missing from the result {len(unknown)} {listed(
 
 
 # signal wiring, compared as stored and, for the nets that differ, shape by shape
-def raw(wire):
-    if wire is None:
-        return None
-    return ([wire.getOpcode(index) for index in range(wire.length())],
-            [wire.getData(index) for index in range(wire.length())])
-
-
 def shapes(wire):
     found = set()
     if wire is None:

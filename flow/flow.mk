@@ -105,8 +105,8 @@ synth: source
 	  "$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/1_synth_odb.log flow/synth_odb.tcl" \
 	  $(SOURCE_DIR)/files.f $(shell python3 flow/rtl_files.py $(SOURCE_DIR)/files.f) flow/synth.tcl flow/synth_odb.tcl flow/kit.tcl $(SDC_FILE)
 
-# the netlist change on spare cells, then the touched nets alone routed again on the layers below the
-# straps' vias, with every other wire held
+# the netlist change on spare cells, then the touched nets routed again in the whole database, new
+# wires on the layers below the straps' vias
 ECO_SIGNAL_LAYERS ?= M2-M6
 ECO_ROUTE_ITERATIONS ?= 10
 export ECO_SIGNAL_LAYERS ECO_ROUTE_ITERATIONS
@@ -116,8 +116,8 @@ route: synth
 	  "$(OPENROAD) -python -exit eco/metal.py $(B0_BUILD_DIR)/7_recovered.odb $(BUILD_DIR)/5_1_eco $(BUILD_DIR)/reports/eco_changes.txt $(BUILD_DIR)/reports/eco_nets.txt 2>&1 | tee $(BUILD_DIR)/5_1_eco.log" \
 	  $(B0_BUILD_DIR)/7_recovered.odb eco/metal.py
 	@STAGE_SETTINGS="ECO_SIGNAL_LAYERS ROUTE_ADJUSTMENT ECO_ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
-	  "cat $(BUILD_DIR)/reports/eco_nets.txt eco/b1_released_nets.txt > $(BUILD_DIR)/reports/eco_route_nets.txt && $(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_route_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/eco_route/routed_nets.txt $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
-	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/5_1_eco.def $(BUILD_DIR)/reports/eco_nets.txt eco/b1_released_nets.txt eco/metal_route.py flow/kit.tcl
+	  "$(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee $(BUILD_DIR)/5_route.log" \
+	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt eco/metal_route.py
 else
 place: global-place
 	@STAGE=3_place $(STAGE) $(BUILD_DIR)/3_place.odb \
