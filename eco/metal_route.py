@@ -71,22 +71,9 @@ def wiring(block):
     return {net.getName(): raw(net.getWire()) for net in block.getNets() if not net.isSpecial()}
 
 
-# A do-not-touch net or cell refuses every edit, so the mark is lifted around one.
-def reconnect(net):
-    held = [net] + [iterm.getInst() for iterm in net.getITerms()]
-    marked = [item for item in held if item.isDoNotTouch()]
-    for item in marked:
-        item.setDoNotTouch(False)
-    for iterm in list(net.getITerms()):
-        iterm.disconnect()
-        iterm.connect(net)
-    for item in marked:
-        item.setDoNotTouch(True)
-
-
 # The changed nets are routed again in the whole database, so that the detailed router checks
-# their new wires against every other wire, corners included. It never routes a net without a
-# guide, and global routing leaves guides on the changed nets alone.
+# their new wires against every other wire, corners included. It leaves alone a routed net
+# without a guide, so only the changed nets keep theirs.
 def route(odb_file, nets_file, work, result):
     os.makedirs(work, exist_ok=True)
     for name in ("route_drc.rpt", "antennas.txt", "routed_nets.txt", "congestion.rpt"):
@@ -110,21 +97,17 @@ def route(odb_file, nets_file, work, result):
         sys.exit(f"unrouted but not listed as changed: {' '.join(sorted(unrouted)[:10])}")
     tcl(design, f"set_thread_count {os.environ['THREADS']}")
 
-    # global routing of the changed nets on the layers below the straps' vias
+    # Global routing of every net gives the changed ones their guides, on the layers below the
+    # straps' vias. The incremental router left the nets that the change created without one.
     layers = os.environ["ECO_SIGNAL_LAYERS"]
     tcl(design, f"set_routing_layers -signal {layers} -clock {layers}")
     tcl(design, f"set_global_routing_layer_adjustment {layers} {os.environ['ROUTE_ADJUSTMENT']}")
-    tcl(design, "global_route -start_incremental -allow_congestion")
-    # the netlist changed in an earlier session, so each changed net is connected again here for
-    # the incremental router to see it
-    for name in sorted(touched):
-        net = block.findNet(name)
-        reconnect(net)
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
-    tcl(design, f"global_route -end_incremental -congestion_report_file {work}/congestion.rpt")
+    tcl(design, f"global_route -allow_congestion -congestion_report_file {work}/congestion.rpt")
     for net in block.getNets():
-        if net.getName() not in touched:
+        if net.getName() in touched:
+            if net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+        else:
             net.clearGuides()
     unguided = [name for name in sorted(touched) if not list(block.findNet(name).getGuides())]
     if unguided:
