@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import odb
@@ -71,12 +72,41 @@ def wiring(block):
     return {net.getName(): raw(net.getWire()) for net in block.getNets() if not net.isSpecial()}
 
 
-# The changed nets are routed again in the whole database, so that the detailed router checks
-# their new wires against every other wire, corners included. It leaves alone a routed net
-# without a guide, so only the changed nets keep theirs.
-def route(odb_file, nets_file, work, result):
+# The router never moves a special net. A held net becomes one, with its segments, vias and
+# patches copied shape for shape into special wiring.
+def hold(net):
+    wire = net.getWire()
+    special = odb.dbSWire.create(net, "ROUTED")
+    count = 0
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                odb.dbSBox.create(special, via, shape.point.getX(), shape.point.getY(), "NONE")
+            else:
+                odb.dbSBox.create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            count += 1
+    for layer, x1, y1, x2, y2 in patches(wire):
+        odb.dbSBox.create(special, layer, x1, y1, x2, y2, "NONE")
+        count += 1
+    odb.dbWire.destroy(wire)
+    net.setSpecial()
+    return count
+
+
+# The changed nets are routed again in a session on the whole database, so that the detailed
+# router checks their new wires against every signal wire, corners included. It leaves alone a
+# routed net without a guide, so only the changed nets keep theirs. A clock net with a non-default
+# rule is held as special wiring instead: read back, its tapered ends break its own rule's
+# spacing to the rails, and the router would route every such net again.
+def route(odb_file, nets_file, work):
     os.makedirs(work, exist_ok=True)
-    for name in ("route_drc.rpt", "antennas.txt", "routed_nets.txt", "congestion.rpt"):
+    for name in ("route_drc.rpt", "antennas.txt", "routed_nets.txt", "congestion.rpt", "routed.def"):
         if os.path.exists(f"{work}/{name}"):
             os.remove(f"{work}/{name}")
     tech = openroad.Tech()
@@ -89,6 +119,8 @@ def route(odb_file, nets_file, work, result):
         net = block.findNet(name)
         if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             sys.exit(f"{name} is not a signal net of {odb_file}")
+        if net.getNonDefaultRule() is not None:
+            sys.exit(f"{name} has a non-default rule, which the held clock nets keep")
     before = wiring(block)
     unrouted = [name for name, wire in before.items()
                 if wire is None and name not in touched
@@ -103,12 +135,19 @@ def route(odb_file, nets_file, work, result):
     tcl(design, f"set_routing_layers -signal {layers} -clock {layers}")
     tcl(design, f"set_global_routing_layer_adjustment {layers} {os.environ['ROUTE_ADJUSTMENT']}")
     tcl(design, f"global_route -allow_congestion -congestion_report_file {work}/congestion.rpt")
+    held = shapes = 0
     for net in block.getNets():
+        if net.isSpecial():
+            continue
         if net.getName() in touched:
             if net.getWire() is not None:
                 odb.dbWire.destroy(net.getWire())
-        else:
-            net.clearGuides()
+            continue
+        net.clearGuides()
+        if net.getNonDefaultRule() is not None and net.getWire() is not None:
+            shapes += hold(net)
+            held += 1
+    print(f"held {held} clock nets with a non-default rule as special wiring, {shapes} shapes", flush=True)
     unguided = [name for name in sorted(touched) if not list(block.findNet(name).getGuides())]
     if unguided:
         sys.exit(f"no global route for {' '.join(unguided)}")
@@ -119,6 +158,7 @@ def route(odb_file, nets_file, work, result):
     tcl(design, f"detailed_route -droute_end_iter {os.environ['ECO_ROUTE_ITERATIONS']} "
                 f"-output_drc {work}/route_drc.rpt -verbose 1")
     antennas = int(tcl(design, f"check_antennas -report_file {work}/antennas.txt"))
+    tcl(design, f"write_def {work}/routed.def")
 
     # every net whose wires the router changed, the changed nets and any neighbour it moved
     after = wiring(block)
@@ -131,10 +171,6 @@ def route(odb_file, nets_file, work, result):
         if block.findNet(name).getWire() is None:
             sys.exit(f"{name} has no wire after routing")
 
-    tcl(design, f"write_db {result}.odb")
-    tcl(design, f"write_def {result}.def")
-    tcl(design, f"write_verilog -remove_cells {{{' '.join(physical_masters(design))}}} {result}.v")
-
     with open(f"{work}/route_drc.rpt") as file:
         violations = file.read().count("violation type:")
     print(f"router violations: {violations}, antenna violations: {antennas}", flush=True)
@@ -142,8 +178,133 @@ def route(odb_file, nets_file, work, result):
         sys.exit(1)
 
 
+# pins and routing of the named nets, as DEF text from the NETS section
+def def_routes(def_file, names):
+    wanted = set(names)
+    stanzas = {}
+    current = None
+    inside = False
+    with open(def_file) as file:
+        for line in file:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if not inside:
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if current is None and stripped.startswith("- ") and stripped.split()[1] in wanted:
+                current = stripped.split()[1]
+                stanzas[current] = []
+            if current is not None:
+                stanzas[current].append(stripped)
+                if stripped.endswith(";"):
+                    current = None
+    missing = wanted - set(stanzas)
+    if missing:
+        raise RuntimeError(f"{def_file} lacks {sorted(missing)}")
+    routes = {}
+    for name, lines in stanzas.items():
+        text = " ".join(lines)
+        if " + ROUTED " not in text:
+            raise RuntimeError(f"{def_file}: {name} is not routed")
+        head, routing = text.split(" + ROUTED ", 1)
+        pins = sorted(re.findall(r"\( (\S+) (\S+) \)", head.split(" + ")[0]))
+        routes[name] = (pins, "+ ROUTED " + routing)
+    return routes
+
+
+# the same encoding that the DEF reader gives a routed net, where TAPER marks a
+# default-width path on a net with a non-default rule
+def encode(block, net, text):
+    tech = block.getTech()
+    rule = net.getNonDefaultRule()
+    tokens = text.replace(";", " ; ").split()
+    if tokens[:2] != ["+", "ROUTED"]:
+        raise RuntimeError(f"{net.getName()}: routing does not start with + ROUTED: {text[:80]}")
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    x = y = None
+
+    def new_path(position):
+        layer = tech.findLayer(tokens[position])
+        if layer is None:
+            raise RuntimeError(f"{net.getName()}: unknown layer {tokens[position]}")
+        taper = tokens[position + 1] == "TAPER"
+        layer_rule = rule.getLayerRule(layer) if rule is not None and not taper else None
+        if layer_rule is not None:
+            encoder.newPath(layer, "ROUTED", layer_rule)
+        else:
+            encoder.newPath(layer, "ROUTED")
+        return position + (2 if taper else 1)
+
+    index = new_path(2)
+    while tokens[index] not in (";", "+"):
+        token = tokens[index]
+        if token == "NEW":
+            index = new_path(index + 1)
+        elif token == "(":
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            if len(values) == 3:
+                encoder.addPoint(x, y, int(values[2]))
+            elif len(values) == 2:
+                encoder.addPoint(x, y)
+            else:
+                raise RuntimeError(f"{net.getName()}: unparsed point {values}")
+            index = end + 1
+        elif token == "RECT":
+            if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                raise RuntimeError(f"{net.getName()}: unparsed patch at token {index}")
+            encoder.addRect(*[int(value) for value in tokens[index + 2:index + 6]])
+            index += 7
+        elif tech.findVia(token) is not None:
+            encoder.addTechVia(tech.findVia(token))
+            index += 1
+        elif block.findVia(token) is not None:
+            encoder.addVia(block.findVia(token))
+            index += 1
+        else:
+            raise RuntimeError(f"{net.getName()}: unsupported routing token {token}")
+    encoder.end()
+
+
+# the rerouted nets' wires, from the routing session's DEF into the edited database
+def splice(odb_file, work, result):
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(odb_file)
+    block = design.getBlock()
+    rerouted = read_names(f"{work}/routed_nets.txt")
+    routes = def_routes(f"{work}/routed.def", rerouted)
+
+    for name in rerouted:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        encode(block, net, routes[name][1])
+
+    tcl(design, f"write_db {result}.odb")
+    tcl(design, f"write_def {result}.def")
+    tcl(design, f"write_verilog -remove_cells {{{' '.join(physical_masters(design))}}} {result}.v")
+
+    # each spliced net must read back exactly as the router wrote it, with the same pins
+    written = def_routes(f"{result}.def", rerouted)
+    for name in rerouted:
+        if written[name] != routes[name]:
+            sys.exit(f"{name}: the spliced net differs from the routed one")
+    print(f"spliced {len(rerouted)} nets into {result}.odb", flush=True)
+
+
 if __name__ == "__main__":
-    if len(sys.argv) == 6 and sys.argv[1] == "route":
-        route(*sys.argv[2:6])
+    step = sys.argv[1] if len(sys.argv) > 1 else ""
+    if step == "route" and len(sys.argv) == 5:
+        route(*sys.argv[2:5])
+    elif step == "splice" and len(sys.argv) == 5:
+        splice(*sys.argv[2:5])
     else:
-        sys.exit("usage: metal_route.py route EDITED.odb NETS WORK RESULT")
+        sys.exit("usage: metal_route.py route EDITED.odb NETS WORK | splice EDITED.odb WORK RESULT")

@@ -116,7 +116,7 @@ route: synth
 	  "$(OPENROAD) -python -exit eco/metal.py $(B0_BUILD_DIR)/7_recovered.odb $(BUILD_DIR)/5_1_eco $(BUILD_DIR)/reports/eco_changes.txt $(BUILD_DIR)/reports/eco_nets.txt 2>&1 | tee $(BUILD_DIR)/5_1_eco.log" \
 	  $(B0_BUILD_DIR)/7_recovered.odb eco/metal.py
 	@STAGE_SETTINGS="ECO_SIGNAL_LAYERS ROUTE_ADJUSTMENT ECO_ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
-	  "$(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee $(BUILD_DIR)/5_route.log" \
+	  "$(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
 	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt eco/metal_route.py
 else
 place: global-place
