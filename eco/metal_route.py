@@ -72,38 +72,12 @@ def wiring(block):
     return {net.getName(): raw(net.getWire()) for net in block.getNets() if not net.isSpecial()}
 
 
-# The router never moves a special net. A held net becomes one, with its segments, vias and
-# patches copied shape for shape into special wiring.
-def hold(net):
-    wire = net.getWire()
-    special = odb.dbSWire.create(net, "ROUTED")
-    count = 0
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                via = box.getTechVia() or box.getVia()
-                odb.dbSBox.create(special, via, shape.point.getX(), shape.point.getY(), "NONE")
-            else:
-                odb.dbSBox.create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-            count += 1
-    for layer, x1, y1, x2, y2 in patches(wire):
-        odb.dbSBox.create(special, layer, x1, y1, x2, y2, "NONE")
-        count += 1
-    odb.dbWire.destroy(wire)
-    net.setSpecial()
-    return count
-
-
 # The changed nets are routed again in a session on the whole database, so that the detailed
-# router checks their new wires against every signal wire, corners included. It leaves alone a
-# routed net without a guide, so only the changed nets keep theirs. A clock net with a non-default
-# rule is held as special wiring instead: read back, its tapered ends break its own rule's
-# spacing to the rails, and the router would route every such net again.
+# router checks their new wires against every other wire, corners included. It leaves alone a
+# routed net without a guide, so only the changed nets keep theirs. The clock nets lose their
+# non-default rule in this session: read back, their tapered ends break the rule's spacing to
+# the rails, and the router routed all 98 of them again. Held as special wiring instead, they
+# left the router without an access point for some pin (DRT-0300).
 def route(odb_file, nets_file, work):
     os.makedirs(work, exist_ok=True)
     for name in ("route_drc.rpt", "antennas.txt", "routed_nets.txt", "congestion.rpt", "routed.def"):
@@ -120,7 +94,7 @@ def route(odb_file, nets_file, work):
         if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             sys.exit(f"{name} is not a signal net of {odb_file}")
         if net.getNonDefaultRule() is not None:
-            sys.exit(f"{name} has a non-default rule, which the held clock nets keep")
+            sys.exit(f"{name} has a non-default rule")
     before = wiring(block)
     unrouted = [name for name, wire in before.items()
                 if wire is None and name not in touched
@@ -135,7 +109,7 @@ def route(odb_file, nets_file, work):
     tcl(design, f"set_routing_layers -signal {layers} -clock {layers}")
     tcl(design, f"set_global_routing_layer_adjustment {layers} {os.environ['ROUTE_ADJUSTMENT']}")
     tcl(design, f"global_route -allow_congestion -congestion_report_file {work}/congestion.rpt")
-    held = shapes = 0
+    ruled = []
     for net in block.getNets():
         if net.isSpecial():
             continue
@@ -144,10 +118,10 @@ def route(odb_file, nets_file, work):
                 odb.dbWire.destroy(net.getWire())
             continue
         net.clearGuides()
-        if net.getNonDefaultRule() is not None and net.getWire() is not None:
-            shapes += hold(net)
-            held += 1
-    print(f"held {held} clock nets with a non-default rule as special wiring, {shapes} shapes", flush=True)
+        if net.getNonDefaultRule() is not None:
+            net.setNonDefaultRule(None)
+            ruled.append(net.getName())
+    print(f"{len(ruled)} clock nets routed with a non-default rule keep their wires without it", flush=True)
     unguided = [name for name in sorted(touched) if not list(block.findNet(name).getGuides())]
     if unguided:
         sys.exit(f"no global route for {' '.join(unguided)}")
@@ -165,6 +139,8 @@ def route(odb_file, nets_file, work):
     rerouted = sorted(name for name in after if after[name] != before.get(name))
     with open(f"{work}/routed_nets.txt", "w") as file:
         file.writelines(f"{name}\n" for name in rerouted)
+    moved = sorted(set(rerouted) & set(ruled))
+    print(f"clock nets with a non-default rule among them: {' '.join(moved) or 'none'}", flush=True)
     neighbours = sorted(set(rerouted) - touched)
     print(f"rerouted {len(rerouted)} nets, {len(neighbours)} of them neighbours: {' '.join(neighbours)}", flush=True)
     for name in sorted(touched):
