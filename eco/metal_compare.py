@@ -5,7 +5,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from metal_route import patches, raw, read_names  # noqa: E402
+from metal_route import raw, read_names, shapes  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("start")
@@ -79,27 +79,6 @@ check(not unknown, f"listed nets missing from the result {len(unknown)} {listed(
 
 
 # signal wiring, compared as stored and, for the nets that differ, shape by shape
-def shapes(wire):
-    found = set()
-    if wire is None:
-        return found
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                via = box.getTechVia() or box.getVia()
-                found.add(("via", via.getName(), shape.point.getX(), shape.point.getY()))
-            else:
-                found.add((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    for layer, x1, y1, x2, y2 in patches(wire):
-        found.add((layer.getName(), x1, y1, x2, y2))
-    return found
-
-
 def via_layers(name):
     for block in (result, start):
         via = block.getTech().findVia(name) or block.findVia(name)

@@ -68,16 +68,37 @@ def raw(wire):
             [wire.getData(index) for index in range(wire.length())])
 
 
+def shapes(wire):
+    found = set()
+    if wire is None:
+        return found
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                found.add(("via", via.getName(), shape.point.getX(), shape.point.getY()))
+            else:
+                found.add((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for layer, x1, y1, x2, y2 in patches(wire):
+        found.add((layer.getName(), x1, y1, x2, y2))
+    return found
+
+
 def wiring(block):
     return {net.getName(): raw(net.getWire()) for net in block.getNets() if not net.isSpecial()}
 
 
 # The changed nets are routed again in a session on the whole database, so that the detailed
 # router checks their new wires against every other wire, corners included. It leaves alone a
-# routed net without a guide, so only the changed nets keep theirs. The clock nets lose their
-# non-default rule in this session: read back, their tapered ends break the rule's spacing to
-# the rails, and the router routed all 98 of them again. Held as special wiring instead, they
-# left the router without an access point for some pin (DRT-0300).
+# routed net without a guide, so only the changed nets keep theirs, and a held net that blocks
+# one of them is listed with the change. The clock nets lose their non-default rule in this
+# session: read back with it, they showed 248 spacings to the rails on M1 and M2. Held as
+# special wiring instead, they left the router without an access point for a pin (DRT-0300).
 def route(odb_file, nets_file, work):
     os.makedirs(work, exist_ok=True)
     for name in ("route_drc.rpt", "antennas.txt", "routed_nets.txt", "congestion.rpt", "routed.def"):
@@ -96,6 +117,8 @@ def route(odb_file, nets_file, work):
         if net.getNonDefaultRule() is not None:
             sys.exit(f"{name} has a non-default rule")
     before = wiring(block)
+    # the router writes some held nets back in another encoding, so they are compared shape by shape
+    before_shapes = {net.getName(): shapes(net.getWire()) for net in block.getNets() if not net.isSpecial()}
     unrouted = [name for name, wire in before.items()
                 if wire is None and name not in touched
                 and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
@@ -136,7 +159,8 @@ def route(odb_file, nets_file, work):
 
     # every net whose wires the router changed, the changed nets and any neighbour it moved
     after = wiring(block)
-    rerouted = sorted(name for name in after if after[name] != before.get(name))
+    rerouted = sorted(name for name in after if after[name] != before.get(name)
+                      and (name in touched or shapes(block.findNet(name).getWire()) != before_shapes[name]))
     with open(f"{work}/routed_nets.txt", "w") as file:
         file.writelines(f"{name}\n" for name in rerouted)
     moved = sorted(set(rerouted) & set(ruled))

@@ -106,7 +106,8 @@ synth: source
 	  $(SOURCE_DIR)/files.f $(shell python3 flow/rtl_files.py $(SOURCE_DIR)/files.f) flow/synth.tcl flow/synth_odb.tcl flow/kit.tcl $(SDC_FILE)
 
 # the netlist change on spare cells, then the touched nets routed again in the whole database, new
-# wires on the layers below the straps' vias
+# wires on the layers below the straps' vias, with the held nets of eco/b1_released_nets.txt whose
+# wires blocked a new one
 ECO_SIGNAL_LAYERS ?= M2-M6
 ECO_ROUTE_ITERATIONS ?= 10
 export ECO_SIGNAL_LAYERS ECO_ROUTE_ITERATIONS
@@ -116,8 +117,8 @@ route: synth
 	  "$(OPENROAD) -python -exit eco/metal.py $(B0_BUILD_DIR)/7_recovered.odb $(BUILD_DIR)/5_1_eco $(BUILD_DIR)/reports/eco_changes.txt $(BUILD_DIR)/reports/eco_nets.txt 2>&1 | tee $(BUILD_DIR)/5_1_eco.log" \
 	  $(B0_BUILD_DIR)/7_recovered.odb eco/metal.py
 	@STAGE_SETTINGS="ECO_SIGNAL_LAYERS ROUTE_ADJUSTMENT ECO_ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
-	  "$(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
-	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt eco/metal_route.py
+	  "cat $(BUILD_DIR)/reports/eco_nets.txt eco/b1_released_nets.txt > $(BUILD_DIR)/reports/eco_route_nets.txt && $(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_route_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
+	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt eco/b1_released_nets.txt eco/metal_route.py
 else
 place: global-place
 	@STAGE=3_place $(STAGE) $(BUILD_DIR)/3_place.odb \

@@ -1,0 +1,2 @@
+_13836_
+_20807_
