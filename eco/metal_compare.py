@@ -78,7 +78,6 @@ unknown = touched - pins_after.keys()
 check(not unknown, f"listed nets missing from the result {len(unknown)} {listed(unknown)}".rstrip())
 
 
-# signal wiring, compared as stored and, for the nets that differ, shape by shape
 def via_layers(name):
     for block in (result, start):
         via = block.getTech().findVia(name) or block.findVia(name)
@@ -87,6 +86,7 @@ def via_layers(name):
     raise RuntimeError(f"no via {name}")
 
 
+# signal wiring, compared as stored and, for the nets that differ, shape by shape
 rerouted = set()
 layers = set()
 unrouted = []

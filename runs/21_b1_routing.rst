@@ -1,0 +1,80 @@
+B1 routed in the whole database
+===============================
+
+The build folders were lost with the machine, so release 1.0's synthesis and
+global placement, B0 and B1 were rebuilt from the committed files, with
+``make recover VARIANT=b0`` and then ``make signoff VARIANT=b1`` on 8
+threads.
+
+B0 again
+--------
+
+B0's stages took 2 to 44 minutes each (detailed route 44, recovery 7). The
+router needed 7 iterations, as in run 17, and ended with no violation. The
+final timing gave +10.9 ps of setup and +3.6 ps of hold, and ``make signoff
+VARIANT=b0 SIGNOFF_FLAGS="--release -j 6"`` from commit 9959431 gave the
+figures of run 17 to the last digit:
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=8220.4 wire_length_um=4.6105e+05 power_mw=66.406 setup_slack_ns=0.010947 hold_slack_ns=0.003689
+   SIGNOFF PASS seg_channel_b0_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... power_mw=65.898 setup_slack_ns=0.005401 hold_slack_ns=0.003843
+
+The own checks passed 14 of 15 steps. ``integration_tables`` failed as in
+run 20, because the generator's cross-check stops on the worst hold of
+``shift`` at TT (sign-off +13.9 ps, the hand-off views 16.0 ps). The cause
+is now known. Sign-off's worst path there runs from
+``u_xtalk_sum.gen_sample[2].back_q[1]_reg`` to the scan input of
+``u_regbank.gen_staging[3].value[0]_reg``, a register behind the clock
+gate of that staging word. In ``shift`` the gate's ``SE`` is held at 1, and
+OpenSTA, which writes the views, then passes no clock edge through the
+gate. A session with the views' settings reports no path at all to that
+register, so the views' worst hold in ``shift`` is the next one,
+``scan_in[21]`` at 16.0 ps. Releases 1.0 and 1.1 pass the cross-check
+because their worst hold in ``shift`` at TT lies outside the gated
+registers. Timing the gated registers in the views' sessions changes the
+views of every configuration, and was not done.
+
+Routing B1
+----------
+
+Runs 18 held every net but the changed ones as special wiring, and the
+router does not check corner-to-corner spacing against special wiring.
+``eco/metal_route.py`` now routes the changed nets in a session on the
+whole edited database. A global route of every net on M2 to M6 gives the
+changed nets their guides. Every other net keeps its wires and loses its
+guide, and the router leaves a routed net without a guide alone, so it
+checks the new wires against every other wire without moving them. The
+wires of the rerouted nets are then copied into the edited database, and
+each is read back against the router's DEF.
+
+The first attempt, at commit 81792c7, took its guides from the incremental
+global router and stopped at once, since that router gave none to the 15
+nets that the change creates. The later ones each took a detailed route of
+about 20 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Held nets
+     - Result
+   * - 9959431
+     - regular, clock nets with their non-default rule
+     - 440 violations after the first iteration, 251 after the second, 248
+       of them spacings between the 98 clock nets with a non-default rule
+       and the rails on M1 and M2. The router had routed all 98 again.
+       Stopped.
+   * - 85b3ab2
+     - as above, but the 98 clock nets as special wiring
+     - 192, then 4, then 2 shorts left, and the router stopped in its last
+       step without an access point for a pin (DRT-0300)
+   * - a56a00d
+     - regular, the 98 clock nets without their rule in the session
+     - 188, then 2 shorts left, between the new ``eco_smp_rst_n`` and the
+       held nets ``_13836_`` (M2) and ``_20807_`` (M3) at (9.50, 44.22) um
+   * - c55be51
+     - as above, with ``_13836_`` and ``_20807_`` released
+     - RESULT_TEXT
