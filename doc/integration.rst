@@ -351,9 +351,12 @@ recovery (``7_recovered`` of ``build/seg_channel_b0``), with views written by
 ``make views VARIANT=b0 VIEW_SOURCE=7_recovered``. Its pins and outline
 are release 1.0's, and its port budgets differ from release 1.0's by the
 few picoseconds that the changed placement and the hold ECO move. Its
-generated tables are not committed yet: their generator found the views'
+generated tables are not committed yet. Their generator found the views'
 worst hold in ``shift`` at TT 2.1 ps away from sign-off's, over its 2 ps
-tolerance, and the cause was not traced.
+tolerance, because the views' timing sessions leave the registers behind a
+clock gate untimed in ``shift``, where the gate's ``SE`` is held at 1, and
+sign-off's worst path there ends at such a register. The hand-off timing
+models are written in ``func`` and do not depend on this.
 
 Revision B1 is a metal-only change of B0's recovered database (:doc:`spec`,
 Revisions). For the chip:
@@ -364,13 +367,10 @@ Revisions). For the chip:
   outline against B0, and the project's comparison holds every supply
   shape.
 - The GDS differs from B0's in the masks from M1 to M6 and from V1 to V5,
-  where 34 nets are routed again (43 in the second routing). V6 and every
-  layer above it are B0's. B1 is not signed off yet: six corner spacings
-  of the rerouted wires are open.
+  where 35 nets are routed again. V6 and every layer above it are B0's.
 - The netlist connects 15 spare cells, and the timing views are written
   again from B1's database, with ``make views VARIANT=b1``. Generated tables
-  of B1 are not committed, since B1 is not signed off (its routing and DRC
-  checks are open).
+  of B1 are not committed, for the same reason as B0's.
 - ``ID`` reads 0x53454722, and software can tell B1 from B0 and release 1.0
   (0x53454712) by its version field.
 - A transfer gets ERROR while the sample domain is held in reset, with or

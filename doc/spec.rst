@@ -1087,13 +1087,18 @@ with 27 to 475 ps, and the gate that reads ``cmd_addr[4]`` stands beside
 that copy's buffer.
 
 The touched nets lose their wires and are routed again in B0's whole
-database. Global routing gives them guides on M2 to M6, and every other net
-keeps its wires and has no guide, so the detailed router checks the new
-wires against all others, corner-to-corner spacing included. The router may
-move a neighbour's wire to clear a violation. Such a net is listed with the
-changed ones, and its new wires are held to the same layers. The cells, the
-fill and every supply shape are those of B0. Nets that get a new load lose their old wires on M5
-and M6 too, so the fix cuts the masks of M1 (new pin vias' pads) to M6 and
-V1 to V5 again, and V6 and every layer above stay as taped out.
+database. Global routing gives them guides on M2 to M6. Every other net
+keeps its wires and has no guide, which the detailed router leaves as it
+is, so the new wires are checked against all others, corner-to-corner
+spacing included. A held net whose wire blocks a new one in a way that the
+router cannot clear is named in ``eco/b1_released_nets.txt`` and routed
+with the change (``_13836_`` and ``_20807_``, which held a short against the
+new reset net). The clock nets with a non-default rule lose the rule for
+that session only. Read back with it, they showed 248 spacing faults to the
+rails on M1 and M2, which B0's own routing did not report, and the router
+rewrote the wires of all 98. The cells, the fill and every supply shape are
+those of B0. Nets that get a new load lose their old wires on M5 and M6
+too, so the fix cuts the masks of M1 (new pin vias' pads) to M6 and V1 to
+V5 again, and V6 and every layer above stay as taped out.
 ``eco/metal_compare.py`` checks all of this against B0, and the run record
 of the change lists the spares, the nets and the layers.

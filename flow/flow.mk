@@ -116,6 +116,8 @@ route: synth
 	@$(STAGE) $(BUILD_DIR)/5_1_eco.odb \
 	  "$(OPENROAD) -python -exit eco/metal.py $(B0_BUILD_DIR)/7_recovered.odb $(BUILD_DIR)/5_1_eco $(BUILD_DIR)/reports/eco_changes.txt $(BUILD_DIR)/reports/eco_nets.txt 2>&1 | tee $(BUILD_DIR)/5_1_eco.log" \
 	  $(B0_BUILD_DIR)/7_recovered.odb eco/metal.py
+	@$(STAGE) $(BUILD_DIR)/reports/scan_chains.txt "cp $(B0_BUILD_DIR)/reports/scan_chains.txt $(BUILD_DIR)/reports/scan_chains.txt" \
+	  $(B0_BUILD_DIR)/reports/scan_chains.txt
 	@STAGE_SETTINGS="ECO_SIGNAL_LAYERS ROUTE_ADJUSTMENT ECO_ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
 	  "cat $(BUILD_DIR)/reports/eco_nets.txt eco/b1_released_nets.txt > $(BUILD_DIR)/reports/eco_route_nets.txt && $(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_route_nets.txt $(BUILD_DIR)/eco_route 2>&1 | tee $(BUILD_DIR)/5_route.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/eco_route $(BUILD_DIR)/5_route 2>&1 | tee -a $(BUILD_DIR)/5_route.log" \
 	  $(BUILD_DIR)/5_1_eco.odb $(BUILD_DIR)/reports/eco_nets.txt eco/b1_released_nets.txt eco/metal_route.py
