@@ -171,7 +171,7 @@ fixes them by a metal-only change, together with the new ``ID`` version
        ``req`` raised after the assertion could reach a sample domain that
        has already left a short reset.
      - ``tests/reset_crossing.py``: fails on the netlists of release 1.0 and
-       B0 and passes on B1's (run record 18)
+       B0 and passes on B1's (run records 18 and 21)
    * - T2
      - The fabric synchronizer took the port ``smp_rst_n``, so with the
        reset released while ``clk_smp`` is stopped, the next transfer raised
@@ -190,4 +190,4 @@ fixes them by a metal-only change, together with the new ``ID`` version
      - minor
      - B1: the version field of ``ID`` is 2 (0x53454722).
      - every run of B1's patched bench reads ``ID`` at bring-up and fails on
-       0x53454712 (run record 18)
+       0x53454712 (run records 18 and 21)

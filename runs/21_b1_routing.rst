@@ -40,7 +40,7 @@ views of every configuration, and was not done.
 Routing B1
 ----------
 
-Runs 18 held every net but the changed ones as special wiring, and the
+Run 18 held every net but the changed ones as special wiring, and the
 router does not check corner-to-corner spacing against special wiring.
 ``eco/metal_route.py`` now routes the changed nets in a session on the
 whole edited database. A global route of every net on M2 to M6 gives the
@@ -105,3 +105,65 @@ router (22 GB). Its timing after extraction, from the flow's final stage:
 Given the list of the change alone, without the two released nets, it
 fails (``FAIL nets_rerouted``, ``rerouted but not listed: _13836_
 _20807_``). The masks are those of run 18: M1 to M6 and V1 to V5.
+
+Sign-off
+--------
+
+``make signoff VARIANT=b1 SIGNOFF_FLAGS=--release`` ran from commit 4cfe3d8
+with the pending rows of run 18 still in ``signoff/pending``. Routing and
+DRC were clean, and the run failed only because nothing failed under those
+rows (``nothing fails under the pending row ... remove the row``). The scan
+shift step failed too, since B1's build had no chain list. Commit 6f2d3f8
+removes the rows, copies B0's chain list into B1's build as a stage of its
+own, and commits B1's integration tables, which pass the generator's
+cross-check. The same command from that commit:
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=8220.4 wire_length_um=4.614e+05 power_mw=65.899 setup_slack_ns=0.002508 hold_slack_ns=0.003813
+   12 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0 recovered (run 17 and this run)
+     - B1, run 18 (second routing)
+     - B1, this run
+   * - Setup, ``func``, SS
+     - +5.4 ps
+     - +3.5 ps (flow)
+     - +2.5 ps, ``cmd_addr[4]`` into ``ack_rdata[27]``
+   * - Hold, ``func`` and ``shift``, FF
+     - +3.8 and +3.9 ps
+     - +3.8 ps (flow)
+     - +3.8 and +3.8 ps, at ``scan_in[5]``
+   * - Leakage at TT
+     - 0.807 mW
+     - 0.807 mW
+     - 0.807 mW
+   * - Leakage at SS
+     - 1.057 mW
+     -
+     - 1.057 mW
+   * - Static drop, worst rail
+     - 1.51%
+     - 1.51%
+     - 1.51%
+   * - Routing and DRC
+     - clean
+     - 6 corner spacings
+     - clean (0 router violations, 0 deck markers outside the stock rules)
+
+The own checks passed 12 of 12 steps: the views, four-state on the patched
+RTL, the scan shift through all 32 chains, the reset-crossing check (PASS on
+B1, FAIL on B0's recovered netlist as expected), the comparison with B0,
+the Vt shares, the floorplan check with the spare grid, leakage at SS and
+the integration tables. ``make findings`` showed the run
+``smp_clock_stopped`` hanging on release 1.0's RTL again. Sign-off's bench
+passed all 11 runs on B1's RTL, coverage was 100% of lines and branches,
+and mutants were caught 30 of 30 and 19 of 20 in control logic.
+
+The deck ran on a sample of 80 of the die's 396 windows, as in every
+sign-off run; ``routing`` checks the whole die.

@@ -249,3 +249,13 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      -
      -
+   * - :doc:`21_b1_routing`
+     - 9959431 (B0), c55be51 and 6f2d3f8 (B1)
+     - B0 rebuilt with run 17's figures; B1 routed in the whole database, release sign-off of both
+     - +2.5 (B1)
+     - 0
+     - +3.8 (B1)
+     - 0
+     - 0
+     - 53,272
+     - 8,220

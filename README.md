@@ -170,36 +170,36 @@ swapped the buffers above it to SLVT. `runs/b0/paths.txt` lists the 10
 worst setup paths at SS in `func` and hold paths at FF in both modes of the
 recovered database, and `runs/b0/final.png` shows the frozen layout.
 
-Figures of B1 from run 18 (`runs/18_revision_b1.rst`): the ECO of commit
-512f71f on B0's recovered database, and `signoff run --record` of
-`signoff/seg_channel_b1.toml` from that commit with the lock beside it. Its
-own targets are the frozen base and leakage not above B0's recovered
-figure.
+Figures of B1 from run 21 (`runs/21_b1_routing.rst`): the ECO of commit
+c55be51 on B0's recovered database, both rebuilt from the committed files,
+and `make signoff VARIANT=b1` with `--release` from commit 6f2d3f8 with the
+lock beside it. Its own targets are the frozen base and leakage not above
+B0's recovered figure. The netlist change is that of run 18.
 
 | Target | Limit | B1 | Run, commit |
 |---|---|---|---|
-| Finding T1, reset crossing of the netlist | fails on B0, passes on B1 | `tests/reset_crossing.py`: FAIL on B0's netlists, PASS on B1's | run 18 |
-| Finding T2, transfer after a reset with `clk_smp` stopped | hangs on B0, ERROR then served on B1 | bench run `smp_clock_stopped`: hangs on release 1.0's RTL (`make findings`), passes on B1's RTL and both netlists | run 18 |
-| `ID` | 0x53454722 | 0x53454722 in every bench run | run 18 |
-| Bench, coverage, mutants | as release 1.0 | 11 runs pass on RTL and both netlists, 100% and 100%, 100% and 95% | run 18 |
-| Equivalence to the synthesized patched RTL | proved | 8,822 of 8,822 registers, 291 outputs | run 18 |
-| Metal only against B0 | no cell added, moved, resized or swapped | 0 of each; 15 spares used, 34 nets routed again, `frozen` passed on base layers, placement, ports, pins and V6 up | run 18 |
-| Masks cut again | | M1 to M6, V1 to V5 | run 18 |
-| Setup, `func`, SS | met | +0.4 ps | run 18 |
-| Hold, `func` and `shift`, FF | met | +3.9 and +3.8 ps, at `scan_in[5]` | run 18 |
-| Leakage at TT, workload | B0's recovered 0.807 mW at most | 0.807 mW | run 18 |
-| Static IR drop, worst rail | 3% | 1.51% | run 18 |
-| Routing and DRC | clean | **open**: 9 corner-to-corner spacings on M2 and M3 between new wires and held ones; 6 after the second routing | run 18 |
+| Finding T1, reset crossing of the netlist | fails on B0, passes on B1 | `tests/reset_crossing.py`: FAIL on B0's recovered netlist, PASS on B1's | run 21, 6f2d3f8 |
+| Finding T2, transfer after a reset with `clk_smp` stopped | hangs on B0, ERROR then served on B1 | bench run `smp_clock_stopped`: hangs on release 1.0's RTL (`make findings`), passes on B1's RTL and both netlists | run 21 |
+| `ID` | 0x53454722 | 0x53454722 in every bench run | run 21 |
+| Bench, coverage, mutants | as release 1.0 | 11 runs pass on RTL and both netlists, 100% and 100%, 100% and 95% | run 21 |
+| Equivalence to the synthesized patched RTL | proved | 8,822 of 8,822 registers, 291 outputs | run 21 |
+| Metal only against B0 | no cell added, moved, resized or swapped | 0 of each; 15 spares used, 35 nets routed again (33 of the change, 2 released), `frozen` passed on base layers, placement, ports, pins and V6 up | run 21 |
+| Masks cut again | | M1 to M6, V1 to V5 | run 21 |
+| Setup, `func`, SS | met | +2.5 ps, `cmd_addr[4]` into `ack_rdata[27]` | run 21 |
+| Hold, `func` and `shift`, FF | met | +3.8 and +3.8 ps, at `scan_in[5]` | run 21 |
+| Leakage at TT, workload | B0's recovered 0.807 mW at most | 0.807 mW | run 21 |
+| Static IR drop, worst rail | 3% | 1.51% | run 21 |
+| Routing and DRC | clean | clean (stock ASAP7 rules aside) | run 21 |
 
-B1 is not signed off. Sign-off's `routing` and `drc` checks found 4 corners
-on M2 and 5 on M3 closer than 20 nm, each between a wire that the ECO routed
-and a wire of a held net. The ECO router takes the held nets as special
-wiring and keeps its spacing to them, but not its corner-to-corner spacing.
-A second routing of commit 0c7fae1 released those nine held nets too: it
-gave +3.5 ps of setup, and its `--release` run passed 28 checks but left 6
-new corners, one on M2 and five on M3 (run record 18). They stand in
-`signoff/pending`, and every other check passed. `runs/b1/eco_spares.png` shows the spares used (red),
-`runs/b1/eco_changes.txt` lists them with the touched nets, and
+Run 18 routed the change with every other net held as special wiring, and
+left corner-to-corner spacings on M2 and M3 that its router does not check
+against such wiring. Run 21 routes the changed nets in a session on B0's
+whole database, where every other net keeps its wires as a regular net
+without a guide. The router then checks the new wires against all of them
+and moves none. Two held nets that blocked the new reset net are released
+by name (`eco/b1_released_nets.txt`). `runs/b1/eco_spares.png` shows the
+spares used (red), `runs/b1/eco_changes.txt` lists them with the touched
+nets, `runs/b1/metal_compare.txt` holds the comparison with B0, and
 `runs/b1/paths.txt` the worst paths.
 
 ## RTL freeze
@@ -250,11 +250,13 @@ there only through global route, with the same databases through the
 clock tree and the same global-route reports as run 15.
 
 Release 1.2 adds revisions B0 and B1 and keeps releases 1.0 and 1.1 as
-they were. Its release runs (run 20) were `make signoff` with `--release`
-from this checkout with the lock beside it: release 1.0 and the derivative
-from commit bc14639, B0 from commit 512f71f. Their inputs to those
-configurations equal those of the commit of this README. Every stage was
-skipped on unchanged inputs.
+they were. Its release runs were `make signoff` with `--release` from this
+checkout with the lock beside it. Release 1.0 and the derivative ran from
+commit bc14639 (run 20), on build folders whose stages were all skipped on
+unchanged inputs. B0 ran from commit 9959431 and B1 from commit 6f2d3f8
+(run 21), both rebuilt from the committed files. The inputs of every
+configuration equal those of the commit of this README, which is release
+1.2.
 
 | Configuration | Verdict | Checks passed | Own checks |
 |---|---|---|---|
@@ -264,12 +266,11 @@ skipped on unchanged inputs.
 | `seg_channel_compact_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
 | `seg_channel_b0` | SIGNOFF PASS | 29 | 14 of 15 steps, `integration_tables` failed |
 | `seg_channel_b0_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
-| `seg_channel_b1` | SIGNOFF FAIL, second routing from 0c7fae1 | 28, `routing` and `drc` open (6 corners) | own checks run by hand, all passed (run 18) |
+| `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` among them | 12 of 12 steps |
 
-Release 1.2 is therefore not complete: B1's release run failed on the
-corner spacings above. Release 1.0, release
-1.1 and revision B0 are signed off with `--release` at this release's
-commits.
+Every configuration is signed off. One own check is open: B0 has no
+generated integration tables, because their generator's cross-check finds
+the views' worst hold in `shift` at TT 2.1 ps from sign-off's (Open, below).
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
@@ -279,16 +280,28 @@ integrate either block are in `doc/integration.rst`.
 
 Open:
 
-- B1's setup margin is thin: +0.4 ps at SS in the flow's timing, from
+- B1's setup margin is thin: +2.5 ps at SS in sign-off, from
   `cmd_addr[4]` into `ack_rdata[27]`, where B0 has +9.0 ps. The fix adds a
   load to a buffered copy of `cmd_addr[4]`, and the read paths of the
   register bank had 9 to 40 ps in B0. B0's hold at FF is +3.7 ps at
   `scan_in[5]`, after the routed hold ECO.
-- B0's integration tables are not committed. Their generator's cross-check
-  found the hand-off views' worst hold in `shift` at TT 2.1 ps away from
-  sign-off's (16.0 against 13.9 ps, tolerance 2 ps), and the cause was not
-  traced, so the `integration_tables` step of `make signoff VARIANT=b0`
-  fails. B1 has no generated tables either.
+- B0's integration tables are not committed, so the `integration_tables`
+  step of `make signoff VARIANT=b0` fails. Their generator's cross-check
+  finds the hand-off views' worst hold in `shift` at TT 2.1 ps away from
+  sign-off's (16.0 against 13.9 ps, tolerance 2 ps). Sign-off's worst path
+  there ends at the scan input of a register behind a clock gate
+  (`u_regbank.gen_staging[3]`), and with the gate's `SE` held at 1 in
+  `shift`, OpenSTA passes no clock edge through it, so the views' sessions
+  leave that register untimed (run record 21). Timing those registers in
+  the views' sessions would change the views of every configuration, and
+  was not done. B1's tables pass the same cross-check and are committed.
+- B1's routing needs the two held nets of `eco/b1_released_nets.txt`,
+  named after an earlier attempt left two shorts between them and the new
+  reset net that the router could not clear. The routing session also
+  takes the non-default rule off the 98 clock nets that carry one, because
+  read back with it they showed 248 spacing faults to the rails that B0's
+  own routing did not report. Their wires keep B0's shapes, but why the
+  router saw those faults was not traced.
 - B1 cuts the masks of M1 to M6 and V1 to V5. Nets that get a new load are
   routed again from end to end, so their old wires on M5 and M6 go too. A
   router that adds a branch to a held net would leave M5 and M6 alone; the
@@ -321,9 +334,9 @@ Open:
   that release 1.0 rebuilds the same databases. Release 1.2 adds two more
   (`duplicates --change --base e6ee802`): `flow/spare_image.py` repeats the
   LEF and DEF reading of `flow/layout_image.py`, a stage input of release
-  1.0, and `eco/metal_compare.py` and `eco/metal_route.py` both walk a
-  net's wire shapes. The small netlists of `tests/cases/reset_crossing`
-  share most of their lines by design.
+  1.0, and `flow/spares.py` repeats six lines of `flow/scan_stitch.py`.
+  The small netlists of `tests/cases/reset_crossing` share most of their
+  lines by design.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
   during PRBS frames, which no port shows and the specification does not
   forbid (specification, Verification).
