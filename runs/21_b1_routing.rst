@@ -46,7 +46,9 @@ router does not check corner-to-corner spacing against special wiring.
 whole edited database. A global route of every net on M2 to M6 gives the
 changed nets their guides. Every other net keeps its wires and loses its
 guide, and the router leaves a routed net without a guide alone, so it
-checks the new wires against every other wire without moving them. The
+checks the new wires against every other wire without moving them. A held
+net that blocks a new wire beyond the router's help is named in
+``eco/b1_released_nets.txt`` and routed with the change. The
 wires of the rerouted nets are then copied into the edited database, and
 each is read back against the router's DEF.
 
@@ -63,10 +65,10 @@ about 20 minutes:
      - Result
    * - 9959431
      - regular, clock nets with their non-default rule
-     - 440 violations after the first iteration, 251 after the second, 248
-       of them spacings between the 98 clock nets with a non-default rule
-       and the rails on M1 and M2. The router had routed all 98 again.
-       Stopped.
+     - 440 violations after the first iteration and 251 after the second
+       (a run of two iterations beside the stopped stage), 248 of them
+       spacings between the 98 clock nets with a non-default rule and the
+       rails on M1 and M2. The router rewrote the wires of all 98. Stopped.
    * - 85b3ab2
      - as above, but the 98 clock nets as special wiring
      - 192, then 4, then 2 shorts left, and the router stopped in its last
