@@ -194,11 +194,11 @@ views: $(if $(filter 7_recovered,$(VIEW_SOURCE)),recover,final)
 	@for mode in $(VIEW_MODES); do \
 	  $(STAGE) $(VIEW_DIR)/$(DESIGN).$$mode.sdc \
 	    "VIEW_MODE=$$mode $(VIEW_RUN) -log $(VIEW_DIR)/sdc_$$mode.log flow/views_sdc.tcl" \
-	    $(VIEW_FROM).odb $(VIEW_FROM).spef flow/views_sdc.tcl flow/kit.tcl constraints/$(DESIGN).$$mode.sdc || exit 1; \
+	    $(VIEW_FROM).odb $(VIEW_FROM).spef flow/views_sdc.tcl flow/gate_liberty.tcl flow/kit.tcl constraints/$(DESIGN).$$mode.sdc || exit 1; \
 	  for corner in $(VIEW_CORNERS); do \
 	    $(STAGE) $(VIEW_DIR)/timing/$$mode/$$corner/summary.rpt \
 	      "VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_RUN) -log $(VIEW_DIR)/timing/$$mode/$$corner/timing.log flow/views_timing.tcl" \
-	      $(VIEW_FROM).odb $(VIEW_FROM).spef flow/views_timing.tcl flow/kit.tcl constraints/$(DESIGN).$$mode.sdc || exit 1; \
+	      $(VIEW_FROM).odb $(VIEW_FROM).spef flow/views_timing.tcl flow/gate_liberty.tcl flow/kit.tcl constraints/$(DESIGN).$$mode.sdc || exit 1; \
 	  done; \
 	done
 

@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/gate_liberty.tcl
 set mode $::env(VIEW_MODE)
 set source $::env(BUILD_DIR)/$::env(VIEW_SOURCE)
 read_db $source.odb

@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/gate_liberty.tcl
 set corner $::env(PATH_CORNER)
 set mode $::env(PATH_MODE)
 set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "6_final"}]
