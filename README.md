@@ -285,16 +285,13 @@ Open:
   load to a buffered copy of `cmd_addr[4]`, and the read paths of the
   register bank had 9 to 40 ps in B0. B0's hold at FF is +3.7 ps at
   `scan_in[5]`, after the routed hold ECO.
-- B0's integration tables are not committed, so the `integration_tables`
-  step of `make signoff VARIANT=b0` fails. Their generator's cross-check
-  finds the hand-off views' worst hold in `shift` at TT 2.1 ps away from
-  sign-off's (16.0 against 13.9 ps, tolerance 2 ps). Sign-off's worst path
-  there ends at the scan input of a register behind a clock gate
-  (`u_regbank.gen_staging[3]`), and with the gate's `SE` held at 1 in
-  `shift`, OpenSTA passes no clock edge through it, so the views' sessions
-  leave that register untimed (run record 21). Timing those registers in
-  the views' sessions would change the views of every configuration, and
-  was not done. B1's tables pass the same cross-check and are committed.
+- The leakage recovery's `shift` session reads the kit's sequential
+  libraries, in which OpenSTA passes no rising edge through a clock gate
+  whose `SE` is held at 1, so it does not time the registers behind clock
+  gates in `shift`. The views and path reports read copies without that
+  arc's condition (`flow/gate_liberty.tcl`, run record 22), and sign-off
+  times those registers. Changing the recovery would change every recovered
+  database, and was not done.
 - B1's routing needs the two held nets of `eco/b1_released_nets.txt`,
   named after an earlier attempt left two shorts between them and the new
   reset net that the router could not clear. The routing session also
