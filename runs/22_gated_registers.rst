@@ -81,6 +81,10 @@ Only ``shift`` changes. The timing models, written in ``func``, and the
      - ``u_xtalk_sum.gen_sample[2].back_q[6]_reg``
      - ``u_xtalk_sum.gen_sample[6].front_q[6]_reg``
      - 8 of the AHB inputs' ``shift`` slacks, by 0.2 to 1.4 ps
+   * - compact derivative
+     - ``gen_group[0].u_group.gen_lane[1].u_lane.carry_q[9]_reg``
+     - ``gen_group[0].u_group.gen_lane[1].u_lane.total_q[6]_reg``
+     - 8 of the AHB inputs' ``shift`` slacks, by 0.1 to 1.5 ps
    * - B1
      - ``u_xtalk_sum.sums[48]_reg``
      - ``u_xtalk_sum.gen_sample[7].back_q[6]_reg``
@@ -88,7 +92,7 @@ Only ``shift`` changes. The timing models, written in ``func``, and the
 
 Every other figure of the tables, the sign-off figures among them, is as
 before. The views' worst setup and hold slack of every mode and corner now
-equal sign-off's to the 0.1 ps that the tables give, for release 1.0, B0
-and B1. ``runs/b0/paths.txt`` and ``runs/b1/paths.txt`` list
+equal sign-off's to the 0.1 ps that the tables give, in every
+configuration. ``runs/b0/paths.txt`` and ``runs/b1/paths.txt`` list
 ``u_regbank.gen_staging[3].value[0]_reg`` among the 10 worst hold paths in
 ``shift`` at FF (+5.7 ps).
