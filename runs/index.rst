@@ -259,3 +259,13 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      - 53,272
      - 8,220
+   * - :doc:`22_gated_registers`
+     - e0d1603, 92a377f, 9f4280d, b475998
+     - gated registers timed in the views' shift sessions; release sign-off of all seven configurations
+     - +5.1 (1.0), +5.4 (compact, B0), +2.5 (B1)
+     - 0
+     - +1.7 (1.0), +3.8 (B0, B1)
+     - 0
+     - 0
+     -
+     -

@@ -250,13 +250,15 @@ there only through global route, with the same databases through the
 clock tree and the same global-route reports as run 15.
 
 Release 1.2 adds revisions B0 and B1 and keeps releases 1.0 and 1.1 as
-they were. Its release runs were `make signoff` with `--release` from this
-checkout with the lock beside it. Release 1.0 and the derivative ran from
-commit bc14639 (run 20), on build folders whose stages were all skipped on
-unchanged inputs. B0 ran from commit 9959431 and B1 from commit 6f2d3f8
-(run 21), both rebuilt from the committed files. The inputs of every
-configuration equal those of the commit of this README, which is release
-1.2.
+they were. Its release runs (run 22) were `make signoff` with `--release`
+from this checkout with the lock beside it, after the views were changed to
+time the registers behind clock gates in `shift` (run record 22). Release
+1.0 and the derivative were built again from the committed files and gave
+the sign-off figures of runs 13 and 15 to the last digit. B0 and B1 are the
+builds of run 21. Release 1.0 ran from commit e0d1603, the derivative from
+92a377f, B0 from 9f4280d and B1 from b475998. Later commits change only documents,
+so the inputs of every configuration equal those of the commit of this
+README, which is release 1.2.
 
 | Configuration | Verdict | Checks passed | Own checks |
 |---|---|---|---|
@@ -264,13 +266,13 @@ configuration equal those of the commit of this README, which is release
 | `seg_channel_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
 | `seg_channel_compact` | SIGNOFF PASS | 29 | 15 of 15 steps |
 | `seg_channel_compact_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
-| `seg_channel_b0` | SIGNOFF PASS | 29 | 14 of 15 steps, `integration_tables` failed |
+| `seg_channel_b0` | SIGNOFF PASS | 29 | 15 of 15 steps |
 | `seg_channel_b0_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
 | `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` among them | 12 of 12 steps |
 
-Every configuration is signed off. One own check is open: B0 has no
-generated integration tables, because their generator's cross-check finds
-the views' worst hold in `shift` at TT 2.1 ps from sign-off's (Open, below).
+Every configuration is signed off, and every own check passes. The
+integration tables of all four handed-over databases are generated and
+committed.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
