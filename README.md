@@ -255,10 +255,10 @@ from this checkout with the lock beside it, after the views were changed to
 time the registers behind clock gates in `shift` (run record 22). Release
 1.0 and the derivative were built again from the committed files and gave
 the sign-off figures of runs 13 and 15 to the last digit. B0 and B1 are the
-builds of run 21. Release 1.0 ran from commit e0d1603, the derivative from
-92a377f, B0 from 9f4280d and B1 from b475998. Later commits change only documents,
-so the inputs of every configuration equal those of the commit of this
-README, which is release 1.2.
+builds of run 21. Release 1.0 ran from commit e0d1603, the derivative
+from 92a377f, B0 from 9f4280d and B1 from b475998. Later commits change
+only documents, so the inputs of every configuration equal those of the
+commit of this README, which is release 1.2.
 
 | Configuration | Verdict | Checks passed | Own checks |
 |---|---|---|---|
