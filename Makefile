@@ -1,7 +1,11 @@
 .DEFAULT_GOAL := ci
 
-# implementation flow
+# implementation flow; VARIANT=quad is the four-channel trial
+ifeq ($(VARIANT),quad)
+include flow/quad/quad.mk
+else
 include flow/flow.mk
+endif
 
 # leakage recovery on the routed database
 include eco/eco.mk

@@ -1,0 +1,94 @@
+source flow/quad/kit.tcl
+read_db $::env(BUILD_DIR)/1_synth.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline: four blocks around the centre cross, a ring to the die edge
+set width 215.136
+set height 176.040
+set channel $::env(QUAD_CHANNEL)
+set ring_x $::env(QUAD_RING_X)
+set ring_y $::env(QUAD_RING_Y)
+set die_x [expr {2 * $ring_x + 2 * $width + $channel}]
+set die_y [expr {2 * $ring_y + 2 * $height + $channel}]
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_x $die_y] \
+    -core_area [list $margin $margin [expr {$die_x - $margin}] [expr {$die_y - $margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "die %.3f by %.3f um, %.0f um2; four blocks' boxes %.0f um2" $die_x $die_y \
+    [expr {$die_x * $die_y}] [expr {4 * $width * $height}]]
+
+# blocks with their notches at the die corners, each stand-in 1 um inside its notch
+set west $ring_x
+set east [expr {$ring_x + $width + $channel}]
+set south $ring_y
+set north [expr {$ring_y + $height + $channel}]
+set notch_x 144.424
+set notch_y 89.020
+set dac_master [[ord::get_db] findMaster seg_dac_retime]
+set dac_width [expr {[$dac_master getWidth] / double($dbu)}]
+set dac_height [expr {[$dac_master getHeight] / double($dbu)}]
+foreach {index orient x y} [list 0 R0 $east $north 1 MY $west $north 2 R180 $west $south 3 MX $east $south] {
+    place_inst -name u_ch$index -orientation $orient -location [list $x $y] -status FIRM
+    set dac_x [expr {$orient in {R0 MX} ? $x + $notch_x : $x + $width - $notch_x - $dac_width}]
+    set dac_y [expr {$orient in {R0 MY} ? $y + $notch_y : $y + $height - $notch_y - $dac_height}]
+    place_inst -name u_dac$index -orientation $orient -location [list $dac_x $dac_y] -status FIRM
+}
+
+# no cells over the blocks and stand-ins, nor in their halos
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {[string match u_dac* [$inst getName]] ? 1.0 : 0.5}]
+    set pad [expr {round($halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] \
+        [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]
+}
+cut_rows -halo_width_x 0.5 -halo_width_y 0.5
+
+# ports: host and frame sync on the north edge of the vertical channel, sample clock, reset and
+# test inputs on its south edge, test outputs on the east edge of the horizontal channel
+set centre_x [expr {$die_x / 2}]
+set centre_y [expr {$die_y / 2}]
+proc pins_along {names layer edge centre pitch} {
+    global die_x die_y
+    set count [llength $names]
+    set first [expr {$centre - ($count - 1) * $pitch / 2.0}]
+    set index 0
+    foreach name $names {
+        set along [expr {$first + $index * $pitch}]
+        switch $edge {
+            north { set location [list $along [expr {$die_y - 0.096}]]; set size {0.024 0.192} }
+            south { set location [list $along 0.096]; set size {0.024 0.192} }
+            east { set location [list [expr {$die_x - 0.096}] $along]; set size {0.192 0.024} }
+            west { set location [list 0.096 $along]; set size {0.192 0.024} }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr index
+    }
+}
+proc bits {name high} {
+    set names {}
+    for {set bit 0} {$bit <= $high} {incr bit} { lappend names "$name\[$bit\]" }
+    return $names
+}
+set north_pins [concat clk_fab ahb_hresetn ahb_hsel [bits ahb_haddr 17] [bits ahb_htrans 1] ahb_hwrite \
+    [bits ahb_hsize 2] ahb_hready [bits ahb_hwdata 31] ahb_hreadyout ahb_hresp [bits ahb_hrdata 31] frame_sync smp_rst_n]
+pins_along $north_pins M5 north $centre_x 0.480
+pins_along [concat clk_smp scan_en [bits scan_in 31]] M5 south $centre_x 0.960
+pins_along [bits scan_out 31] M4 east $centre_y 0.960
+# each DAC output beside its stand-in's pin
+foreach index {0 1 2 3} {
+    set pin [[$block findInst u_dac$index] findITerm dac_out]
+    lassign [$pin getAvgXY] found x y
+    set edge [expr {$x > $centre_x * $dbu ? "east" : "west"}]
+    pins_along [list "dac_out\[$index\]"] M4 $edge [expr {double($y) / $dbu}] 0.480
+}
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R
+
+# power grid
+source flow/quad/pdn.tcl
+
+write_db $::env(BUILD_DIR)/2_floorplan.odb

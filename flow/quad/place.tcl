@@ -1,0 +1,32 @@
+source flow/quad/kit.tcl
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+read_quad_corners
+read_sdc $::env(FLOW_SDC)
+kit_settings
+
+# synthesis buffers go, repair puts back what the placement needs
+remove_buffers
+
+# The top's few hundred cells in a die of four blocks made the Nesterov placer diverge (GPL-0305),
+# so the cells keep their initial placement by connectivity and are legalized where they stand.
+global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY)
+
+# a buffer at every port, beside its pin
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# electrical repair, tie cells, legal placement
+estimate_parasitics -placement
+repair_design
+set first_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+foreach {cell port} {TIELOx1 L TIEHIx1 H} {
+    set lib_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_$first_tag] 0]
+    repair_tie_fanout -separation 1 [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+source flow/report.tcl
+write_db $::env(BUILD_DIR)/3_place.odb
+write_def $::env(BUILD_DIR)/3_place.def

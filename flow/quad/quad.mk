@@ -1,0 +1,92 @@
+# the four-channel integration trial, built from revision B1's hand-off views
+DESIGN = seg_quad
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build/seg_quad
+BLOCK_BUILD_DIR ?= build/seg_channel_b1
+BLOCK_VIEWS = $(BLOCK_BUILD_DIR)/views
+DAC_VIEWS = $(BUILD_DIR)/dac
+SDC_FILE = constraints/seg_quad.func.sdc
+FLOW_SDC = constraints/seg_quad.flow.sdc
+RTL_FILES = rtl/quad/seg_quad_lockup.sv rtl/quad/seg_quad_ahb.sv rtl/quad/seg_quad.sv
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+# settings by stage
+VT_LIST ?= LVT RVT SLVT
+MACROS =
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+QUAD_CHANNEL ?= 50
+QUAD_RING_X ?= 12.016
+QUAD_RING_Y ?= 12.0
+PLACE_DENSITY ?= 0.50
+SETUP_MARGIN ?= 20
+HOLD_MARGIN ?= 10
+ROUTE_ADJUSTMENT ?= 0.25
+ROUTE_ITERATIONS ?= 64
+
+export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR BLOCK_VIEWS DAC_VIEWS SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS
+export QUAD_CHANNEL QUAD_RING_X QUAD_RING_Y PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS
+
+STAGE = flow/stage.sh
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
+BLOCK_VIEW_FILES = $(addprefix $(BLOCK_VIEWS)/seg_channel,.lef .gds _ss.lib _tt.lib _ff.lib)
+DAC_VIEW_FILES = $(addprefix $(DAC_VIEWS)/seg_dac_retime,.lef _ss.lib _tt.lib _ff.lib)
+
+.PHONY: block-views dac-views synth floorplan place cts route final ci-flow signoff
+
+# revision B1 whole, then its views, with none of the top's settings in its environment
+BLOCK_ENV = env -u DESIGN -u BUILD_DIR -u SDC_FILE -u FLOW_SDC -u VT_LIST -u MACROS -u DONT_USE_CELLS \
+  -u PLACE_DENSITY -u SETUP_MARGIN -u HOLD_MARGIN -u ROUTE_ADJUSTMENT -u ROUTE_ITERATIONS
+block-views:
+	@$(BLOCK_ENV) $(MAKE) --no-print-directory views VARIANT=b1 BUILD_DIR=$(BLOCK_BUILD_DIR)
+
+dac-views: block-views
+	@$(STAGE) $(DAC_VIEWS)/seg_dac_retime.lef "python3 flow/quad/dac_views.py $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)" \
+	  flow/quad/dac_views.py $(BLOCK_VIEWS)/seg_channel.lef
+
+synth: dac-views
+	@mkdir -p $(BUILD_DIR)/reports
+	@RTL_FILES="$(RTL_FILES)" STAGE_SETTINGS="VT_LIST DONT_USE_CELLS" $(STAGE) $(BUILD_DIR)/1_synth.odb \
+	  "$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/quad/synth.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/1_synth_odb.log flow/quad/synth_odb.tcl" \
+	  $(RTL_FILES) flow/quad/synth.tcl flow/quad/synth_odb.tcl flow/quad/kit.tcl flow/kit.tcl $(BLOCK_VIEW_FILES) $(DAC_VIEW_FILES)
+
+floorplan: synth
+	@STAGE_SETTINGS="QUAD_CHANNEL QUAD_RING_X QUAD_RING_Y" $(STAGE) $(BUILD_DIR)/2_floorplan.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/2_floorplan.log flow/quad/floorplan.tcl" \
+	  $(BUILD_DIR)/1_synth.odb flow/quad/floorplan.tcl flow/quad/pdn.tcl flow/quad/kit.tcl flow/kit.tcl
+
+place: floorplan
+	@STAGE=3_place STAGE_SETTINGS="PLACE_DENSITY" $(STAGE) $(BUILD_DIR)/3_place.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_place.log flow/quad/place.tcl" \
+	  $(BUILD_DIR)/2_floorplan.odb flow/quad/place.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
+
+cts: place
+	@STAGE=4_cts STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/4_cts.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/4_cts.log flow/quad/cts.tcl" \
+	  $(BUILD_DIR)/3_place.odb flow/quad/cts.tcl flow/quad/clock_report.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
+
+route: cts
+	@STAGE=5_1_grt STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT" $(STAGE) $(BUILD_DIR)/5_1_grt.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_grt.log flow/quad/global_route.tcl" \
+	  $(BUILD_DIR)/4_cts.odb flow/quad/global_route.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
+	@STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/quad/detail_route.tcl" \
+	  $(BUILD_DIR)/5_1_grt.odb flow/quad/detail_route.tcl flow/quad/kit.tcl flow/kit.tcl
+
+final: route
+	@STAGE=6_final $(STAGE) $(BUILD_DIR)/6_final.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/quad/final.tcl" \
+	  $(BUILD_DIR)/5_route.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE)
+	@$(STAGE) $(BUILD_DIR)/6_final.gds \
+	  "$(PYTHON_EXE) flow/quad/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds" \
+	  $(BUILD_DIR)/6_final.def flow/quad/stream.py $(BLOCK_VIEWS)/seg_channel.gds $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)/seg_dac_retime.lef
+
+# through placement, then the constraint, supply and floorplan checks
+ci-flow: place
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/ci_checks.log flow/quad/ci_checks.tcl
+
+signoff:
+	flow/quad/signoff.sh
