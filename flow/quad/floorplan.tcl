@@ -35,6 +35,32 @@ foreach {index orient x y} [list 0 R0 $east $north 1 MY $west $north 2 R180 $wes
     place_inst -name u_dac$index -orientation $orient -location [list $dac_x $dac_y] -status FIRM
 }
 
+# Mirrored neighbours 50 um apart put their pins off the top's 48 nm M4 and M5 tracks, by 8 nm
+# for the blocks that the channel parity puts out of step. Each pin lattice that the kit's tracks
+# miss gets a track pattern of its own, so that the router can reach every pin on a track.
+foreach {layer axis} {M4 y M5 x} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set offsets {}
+    foreach {inst_name orient} {u_ch0 R0 u_ch1 MY u_ch2 R180 u_ch3 MX} {
+        set box [[$block findInst $inst_name] getBBox]
+        set flipped [expr {$axis eq "y" ? $orient in {MX R180} : $orient in {MY R180}}]
+        set low [expr {$axis eq "y" ? [$box yMin] : [$box xMin]}]
+        set high [expr {$axis eq "y" ? [$box yMax] : [$box xMax]}]
+        set first [expr {$flipped ? $high - 12 : $low + 12}]
+        dict set offsets [expr {$first % 48}] 1
+    }
+    dict for {offset unused} $offsets {
+        if {$offset == 12} continue
+        puts "$layer: pins of a mirrored block on $axis offset [expr {$offset / 1000.0}] um, tracks added"
+        set die [$block getDieArea]
+        if {$axis eq "y"} {
+            $grid addGridPatternY $offset [expr {([$die yMax] - $offset) / 48 + 1}] 48
+        } else {
+            $grid addGridPatternX $offset [expr {([$die xMax] - $offset) / 48 + 1}] 48
+        }
+    }
+}
+
 # no cells over the blocks and stand-ins, nor in their halos
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
