@@ -58,6 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=patterns",
       "+test=frames",
       "+test=host",
       "+test=sample_reset",

@@ -42,3 +42,65 @@ name = "fakeram_256x64"
 [[timing.analog_port]]
 name = ["dac_out*"]
 reason = "each DAC retiming block's serializer output, an analog pin that goes straight to the chip's port"
+
+# The channel's own modules are held to coverage by its own sign-off, so the top's coverage counts
+# the top's logic alone.
+[[coverage.exclude]]
+module = "seg_sync"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_reset_sync"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_sram_table"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_sram_pattern"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_ahb_slave"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_regbank"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_sequencer"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_victim"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_aggressor"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_jitter"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_xtalk_tables"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_xtalk_sum"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_lane"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_lane_group"
+reason = "a module of the hardened channel, covered by its own bench at its own level"
+
+[[coverage.exclude]]
+module = "seg_channel"
+reason = "a module of the hardened channel, covered by its own bench at its own level"

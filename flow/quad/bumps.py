@@ -79,9 +79,9 @@ class Placed:
             sys.exit(f"FAIL {self.name} is not placed")
 
     def to_die(self, x, y):
-        die_x = self.x + (self.width - x if self.orient in ("MY", "R180") else x)
-        die_y = self.y + (self.height - y if self.orient in ("MX", "R180") else y)
-        return die_x, die_y
+        placed_x = self.x + (self.width - x if self.orient in ("MY", "R180") else x)
+        placed_y = self.y + (self.height - y if self.orient in ("MX", "R180") else y)
+        return placed_x, placed_y
 
     def to_block(self, x, y):
         block_x = self.width - (x - self.x) if self.orient in ("MY", "R180") else x - self.x
@@ -245,7 +245,7 @@ for macro in channels:
             owners[(rail, bump)] = macro.name
             if status != "same":
                 failures.append(f"{macro.name} {rail} site ({number(site[0])}, {number(site[1])}): {status}")
-            table.append(f"{macro.name:6} {macro.orient:5} {rail:4} {number(site[0]):>6} {number(site[1]):>6}"
+            table.append(f"{macro.name:8} {macro.orient:6} {rail:4} {number(site[0]):>6} {number(site[1]):>6}"
                          f"  {number(bump[0]):>8} {number(bump[1]):>8}  {len(expected):>5} {len(top_points):>5}  {status}")
         extra = []
         for bump, points in sorted(bumps[rail].items()):
@@ -255,9 +255,10 @@ for macro in channels:
             site = macro.to_block(*bump)
             extra.append(bump)
             owners.setdefault((rail, bump), macro.name + "+")
-            table.append(f"{macro.name:6} {macro.orient:5} {rail:4} {number(site[0]):>6} {number(site[1]):>6}"
+            table.append(f"{macro.name:8} {macro.orient:6} {rail:4} {number(site[0]):>6} {number(site[1]):>6}"
                          f"  {number(bump[0]):>8} {number(bump[1]):>8}  {0:>5} {count:>5}  extra, not in the block's analysis")
-        summary.append(f"{macro.name:6} {macro.orient:5} ({number(macro.x)}, {number(macro.y)})  {rail:4} "
+        origin = f"({number(macro.x)}, {number(macro.y)})"
+        summary.append(f"{macro.name:8} {macro.orient:6} {origin:18} {rail:4} "
                        f"{len(own_sites[rail]):>5} {matched:>7} {len(extra):>5}")
 
 
@@ -294,14 +295,14 @@ report = [
     f"VSS lattice x = {number(lattice['VSS'][0])} + 50i, y = {number(lattice['VSS'][1])} + 50j (um)",
     f"VDD {len(bumps['VDD'])} bumps, VSS {len(bumps['VSS'])} bumps",
     "",
-    "instance orient origin            rail sites matched extra",
+    f"{'instance':8} {'orient':6} {'origin':18} {'rail':4} {'sites':>5} {'matched':>7} {'extra':>5}",
     *summary,
     "",
     "Each block's own sites (block-relative, um) with the top's bump over them, and the feed points on",
     "the block's own pins from the block's analysis and from the top's. An extra bump sits on the die",
     "lattice at the block's edge, where the block's own analysis had none, and only adds feed points.",
     "",
-    "instance orient rail  bx     by     die x    die y    block   top  status",
+    f"{'instance':8} {'orient':6} {'rail':4} {'bx':>6} {'by':>6}  {'die x':>8} {'die y':>8}  {'block':>5} {'top':>5}  status",
     *table,
     "",
     "Die from the north, VDD and VSS bumps interleaved every 25 um: 0 to 3 a block's own site on u_chN,",

@@ -148,11 +148,12 @@ marker = block_pins["dac_marker"]
 y0, y1 = free_track("M4", 0, pin_length, (marker[2] + marker[4]) // 2)
 dac_pins["dac_marker"] = ("M4", 0, y0, pin_length, y1)
 
-# clock and output on the east edge, where the ring at the die edge reaches them
+# Clock and output sit on the east edge, where the ring at the die edge reaches them, 2 um in from
+# the corners. A clock pin on the first track above the south edge had no access point.
 east_x0 = width - pin_length
-y0, y1 = free_track("M4", east_x0, width, origin_y)
+y0, y1 = free_track("M4", east_x0, width, origin_y + 2 * dbu)
 dac_pins["clk_smp"] = ("M4", east_x0, y0, width, y1)
-y0, y1 = free_track("M4", east_x0, width, origin_y + height)
+y0, y1 = free_track("M4", east_x0, width, origin_y + height - 2 * dbu)
 dac_pins["dac_out"] = ("M4", east_x0, y0, width, y1)
 
 for name, (layer, x0, y0, x1, y1) in dac_pins.items():

@@ -6,9 +6,10 @@ import sys
 import tomllib
 
 parser = argparse.ArgumentParser(description="static drop of the top and of the block, summed per rail")
-parser.add_argument("--top", default="build/signoff/seg_quad/report.json", help="the top's sign-off report")
-parser.add_argument("--block", default="build/signoff/seg_channel_b1/report.json",
-                    help="the block's sign-off report, or a generated rst with its static drop table")
+parser.add_argument("top", nargs="?", default="build/signoff/seg_quad",
+                    help="the top's sign-off folder or its report.json")
+parser.add_argument("block", nargs="?", default="build/signoff/seg_channel_b1",
+                    help="the block's sign-off folder or report.json, or a generated rst with its static drop table")
 parser.add_argument("--limits", default="signoff/seg_quad.limits.toml", help="the top's limits, for ir_drop_pct")
 arguments = parser.parse_args()
 
@@ -19,6 +20,8 @@ def fail(message):
 
 
 def drops_from_report(path):
+    if os.path.isdir(path):
+        path = os.path.join(path, "report.json")
     try:
         with open(path) as file:
             report = json.load(file)
@@ -82,10 +85,10 @@ except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as er
     fail(f"cannot read limits.ir_drop_pct from {arguments.limits}: {error}")
 
 top = drops_from_report(arguments.top)
-if arguments.block.endswith(".json"):
-    block = drops_from_report(arguments.block)
-else:
+if arguments.block.endswith(".rst"):
     block = drops_from_table(arguments.block)
+else:
+    block = drops_from_report(arguments.block)
 rails = sorted(set(top) | set(block))
 missing = [f"{rail} in the {where}" for rail in rails
            for where, drops in (("top", top), ("block", block)) if rail not in drops]
