@@ -23,5 +23,10 @@ step floorplan_b0 make check-floorplan VARIANT=b0 BUILD_DIR=build/seg_channel_b0
 step source_b1 make source VARIANT=b1 BUILD_DIR=build/seg_channel_b1
 step bench_b1 signoff run signoff/seg_channel_b1.toml -D build=build/seg_channel_b1 --only design,bench --out build/ci/bench_b1
 step reset_crossing_cases tests/reset_crossing_cases.sh
+# the four-channel top: its bench on B1's patched RTL, its floorplan through placement and its early sign-off
+step bench_quad signoff run signoff/seg_quad.toml --only design,bench,coverage,mutants --out build/ci/bench_quad
+step flow_quad make ci-flow VARIANT=quad BUILD_DIR=build/seg_quad THREADS=8
+step early_quad signoff run signoff/seg_quad.toml --early build/seg_quad/3_place.odb --out build/ci/early_quad
+step notch_quad openroad -python -exit flow/quad/check_notch.py build/seg_quad/3_place.odb
 
 summary

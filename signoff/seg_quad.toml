@@ -22,9 +22,18 @@ sdc = ["constraints/seg_quad.shift.sdc"]
 
 [[macro]]
 name = "seg_channel"
-lef = "$block/views/seg_channel.lef"
+lef = "views/seg_channel_b1/seg_channel.lef"
 gds = "$block/views/seg_channel.gds"
-lib = { slow = "$block/views/seg_channel_ss.lib", typical = "$block/views/seg_channel_tt.lib", fast = "$block/views/seg_channel_ff.lib" }
+lib = { slow = "views/seg_channel_b1/seg_channel_ss.lib", typical = "views/seg_channel_b1/seg_channel_tt.lib", fast = "views/seg_channel_b1/seg_channel_ff.lib" }
+
+# the committed views of the block equal those of its build
+[[rebuilt]]
+committed = "views/seg_channel_b1/seg_channel.lef"
+built = "$block/views/seg_channel.lef"
+
+[[rebuilt]]
+committed = "views/seg_channel_b1/seg_channel_*.lib"
+built = "$block/views/seg_channel_*.lib"
 
 [[macro]]
 name = "seg_dac_retime"

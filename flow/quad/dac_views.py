@@ -163,43 +163,9 @@ for name, (layer, x0, y0, x1, y1) in dac_pins.items():
     if not on_track(layer, centre):
         fail(f"stand-in pin {name} is off the {layer} track grid")
 
-# obstructions
-def layer_obstruction(layer):
-    # the body less a window around each pin, the pin bloated by one spacing on its three inner sides
-    windows = [(max(0, p[1] - spacing), max(0, p[2] - spacing), min(width, p[3] + spacing), min(height, p[4] + spacing))
-               for p in dac_pins.values() if p[0] == layer]
-    if not windows:
-        return [(0, 0, width, height)]
-    west = [w for w in windows if w[0] == 0]
-    east = [w for w in windows if w[2] == width and w[0] != 0]
-    south = [w for w in windows if w[1] == 0 and w[0] != 0 and w[2] != width]
-    if len(west) + len(east) + len(south) != len(windows):
-        fail(f"{layer} pin off the west, east and south edges")
-    depth = pin_length + spacing
-    inner = (depth if west else 0, depth if south else 0, width - depth if east else width, height)
-    rects = [inner]
-    for side, edge_windows in (("west", west), ("east", east)):
-        if not edge_windows:
-            continue
-        x0, x1 = (0, depth) if side == "west" else (width - depth, width)
-        low = 0
-        for w in sorted(edge_windows, key=lambda w: w[1]):
-            if w[1] > low:
-                rects.append((x0, low, x1, w[1]))
-            low = w[3]
-        if low < height:
-            rects.append((x0, low, x1, height))
-    if south:
-        low = inner[0]
-        for w in sorted(south, key=lambda w: w[0]):
-            if w[0] > low:
-                rects.append((low, 0, w[0], depth))
-            low = w[2]
-        if low < inner[2]:
-            rects.append((low, 0, inner[2], depth))
-    return rects
-
-
+# Obstructions cover the whole body on every layer but M9, pins included, as the block's own
+# abstract does. With windows one spacing wide around the pins, the router found no access point
+# for clk_smp.
 # Supply pins are M9 stripes that continue the block's M9 straps over the notch, so that the chip's
 # straps over the notch land on them whatever the orientation of the pair. M9 is then left open.
 supply = {}
@@ -271,8 +237,7 @@ for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
 lines.append("  OBS")
 for layer in obstructed_layers:
     lines.append(f"    LAYER {layer} ;")
-    for x0, y0, x1, y1 in layer_obstruction(layer):
-        lines.append(f"      RECT {um(x0)} {um(y0)} {um(x1)} {um(y1)} ;")
+    lines.append(f"      RECT 0.000 0.000 {um(width)} {um(height)} ;")
 lines += ["  END", "END seg_dac_retime", "", "END LIBRARY", ""]
 with open(os.path.join(out_dir, "seg_dac_retime.lef"), "w") as lef:
     lef.write("\n".join(lines))

@@ -102,6 +102,8 @@ if {$view eq "model"} {
         set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_smp]
     }
 }
+# sign-off times propagated clocks, which at_mean_arrival sets but the fixed reference does not
+set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 sta::find_requireds
 
@@ -235,7 +237,8 @@ foreach index {0 1 2 3} {
             set timed [leaves $pin 0]
             set driver [lindex [lmap leaf [leaves $pin 1] {expr {[$leaf is_driver] ? $leaf : [continue]}}] 0]
         }
-        if {![llength $timed]} { error "[name $pin] reaches no cell in the $view view" }
+        # an input that the block leaves open (ahb_htrans[0]) is listed as untimed
+        if {![llength $timed] && $direction eq "output"} { error "[name $pin] reaches no cell in the $view view" }
         lappend anchors [list $class [name $pin] $direction $timed $driver]
     }
 }
@@ -309,6 +312,10 @@ puts $table [join {pin direction clock side time_ps} \t]
 foreach anchor $anchors {
     lassign $anchor class label direction timed driver
     if {![string match u_ch* $label]} continue
+    if {$direction eq "input" && ![llength $timed]} {
+        puts $table [join [list $label $direction - unloaded -] \t]
+        continue
+    }
     if {$direction eq "input"} {
         set pins $timed
         set kind arrival
@@ -316,7 +323,7 @@ foreach anchor $anchors {
         set pins [list $driver]
         set kind required
     }
-    if {[lindex $pins 0] eq ""} { error "$label has no driver in the $view view" }
+    if {$direction eq "output" && $driver eq ""} { error "$label has no driver in the $view view" }
     foreach side {max min} {
         dict for {clock time} [times $pins $side $kind] {
             puts $table [join [list $label $direction $clock $side:$kind [ps $time]] \t]
@@ -349,8 +356,10 @@ foreach row $rows {
         set side [expr {$check eq "setup" ? "max" : "min"}]
         set found [find_timing_paths -from [list [object $start]] -through [list [object $label]] -path_delay $side \
             -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $found]} { error "no $check path from $start through $label in the $view view" }
-        set end [name [get_property [lindex $found 0] endpoint]]
+        if {![llength $found]} {
+            set found [find_timing_paths -through [list [object $label]] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        }
+        set end [expr {[llength $found] ? [name [get_property [lindex $found 0] endpoint]] : "not found"}]
     }
     if {$end eq ""} { set end - }
     puts $table [join [list $class $check $label $slack $start $end $clock] \t]

@@ -5,7 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/seg_quad
 BLOCK_BUILD_DIR ?= build/seg_channel_b1
-BLOCK_VIEWS = $(BLOCK_BUILD_DIR)/views
+# the block's committed hand-off views, and its layout from its build
+BLOCK_VIEWS = views/seg_channel_b1
+BLOCK_GDS = $(BLOCK_BUILD_DIR)/views/seg_channel.gds
 DAC_VIEWS = $(BUILD_DIR)/dac
 SDC_FILE = constraints/seg_quad.func.sdc
 FLOW_SDC = constraints/seg_quad.flow.sdc
@@ -27,12 +29,12 @@ HOLD_MARGIN ?= 10
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
 
-export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR BLOCK_VIEWS DAC_VIEWS SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS
+export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR BLOCK_VIEWS BLOCK_GDS DAC_VIEWS SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS
 export QUAD_CHANNEL QUAD_RING_X QUAD_RING_Y PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS
 
 STAGE = flow/stage.sh
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
-BLOCK_VIEW_FILES = $(addprefix $(BLOCK_VIEWS)/seg_channel,.lef .gds _ss.lib _tt.lib _ff.lib)
+BLOCK_VIEW_FILES = $(addprefix $(BLOCK_VIEWS)/seg_channel,.lef _ss.lib _tt.lib _ff.lib)
 DAC_VIEW_FILES = $(addprefix $(DAC_VIEWS)/seg_dac_retime,.lef _ss.lib _tt.lib _ff.lib)
 
 .PHONY: block-views dac-views synth floorplan place cts route final ci-flow signoff
@@ -43,7 +45,7 @@ BLOCK_ENV = env -u DESIGN -u BUILD_DIR -u SDC_FILE -u FLOW_SDC -u VT_LIST -u MAC
 block-views:
 	@$(BLOCK_ENV) $(MAKE) --no-print-directory views VARIANT=b1 BUILD_DIR=$(BLOCK_BUILD_DIR)
 
-dac-views: block-views
+dac-views:
 	@$(STAGE) $(DAC_VIEWS)/seg_dac_retime.lef "python3 flow/quad/dac_views.py $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)" \
 	  flow/quad/dac_views.py $(BLOCK_VIEWS)/seg_channel.lef
 
@@ -76,13 +78,13 @@ route: cts
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/quad/detail_route.tcl" \
 	  $(BUILD_DIR)/5_1_grt.odb flow/quad/detail_route.tcl flow/quad/kit.tcl flow/kit.tcl
 
-final: route
+final: route block-views
 	@STAGE=6_final $(STAGE) $(BUILD_DIR)/6_final.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/quad/final.tcl" \
 	  $(BUILD_DIR)/5_route.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE)
 	@$(STAGE) $(BUILD_DIR)/6_final.gds \
 	  "$(PYTHON_EXE) flow/quad/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds" \
-	  $(BUILD_DIR)/6_final.def flow/quad/stream.py $(BLOCK_VIEWS)/seg_channel.gds $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)/seg_dac_retime.lef
+	  $(BUILD_DIR)/6_final.def flow/quad/stream.py $(BLOCK_GDS) $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)/seg_dac_retime.lef
 
 # through placement, then the constraint, supply and floorplan checks
 ci-flow: place

@@ -40,9 +40,9 @@ kit_cells = {cell.name for cell in layout.each_cell() if "_ASAP7_75t_" in cell.n
 # The block's own layout takes the place of its abstract. Its via and memory cells get the
 # block's name as a prefix, so that none of them merges with a top cell of the same name.
 block = db.Layout()
-block.read(f"{block_views}/seg_channel.gds")
+block.read(os.environ["BLOCK_GDS"])
 if block.cell("seg_channel") is None:
-    sys.exit(f"{block_views}/seg_channel.gds has no cell seg_channel")
+    sys.exit(f"{os.environ['BLOCK_GDS']} has no cell seg_channel")
 for cell in block.each_cell():
     if cell.name not in kit_cells and cell.name != "seg_channel":
         cell.name = f"seg_channel_{cell.name}"
