@@ -9,7 +9,8 @@ to R11 come from the first round. S1 to S4 come from a second round on the
 same plan, and each of them held for the plan as it was. T1 and T2 were
 found by reading the RTL of release 1.0 after its release, and revision B1
 fixes them by a metal-only change, together with the new ``ID`` version
-(T3). Release 1.0 and B0 keep them.
+(T3). Release 1.0 and B0 keep them. Q1 to Q5 come from the review of the
+four-channel integration trial's plan, before its top was built.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,55 @@ fixes them by a metal-only change, together with the new ``ID`` version
      - B1: the version field of ``ID`` is 2 (0x53454722).
      - every run of B1's patched bench reads ``ID`` at bring-up and fails on
        0x53454712 (run records 18 and 21)
+   * - Q1
+     - Lockup latches only where the receiving flop is earlier: on chain 5's
+       hop from ``u_ch0`` into ``u_ch1`` at FF in ``shift``, the receiving
+       flop has 3.8 ps of hold inside B1, and the sending flop of the other
+       block can be clocked earlier, so hold fails with no latch.
+     - serious
+     - A lockup latch (``DLLx1``, transparent while its clock is low) on
+       every hop between blocks and on every hop from a top flop into a
+       block, at the sending side; hops are judged by their flat paths.
+     - the flat timing of every hop in ``shift`` at FF, and the scan shift
+       through all 32 chains of the top's netlist with the blocks as
+       netlists (run record 24)
+   * - Q2
+     - The stand-in in the notch lies inside the block's ``SIZE`` box, and
+       the sign-off command's macro check asks that no two macros overlap.
+       The kit defines no overlap layer.
+     - serious
+     - The forms that could carry the L were tried on the smallest case
+       before the top's floorplan. The command reads the bounding box in
+       every form, so the overlap of each pair is a pending row with a
+       reason that starts with 'tool:', and the project's notch check
+       stands in. The stand-in stays in the notch.
+     - run record 23; ``flow/quad/check_notch.py`` on the top's database
+   * - Q3
+     - The top's test-bus budget copied the block's 40%, so the wire from
+       the port to the block's pin made every block input exceed the
+       block's own budget.
+     - serious
+     - The top's test bus in ``func``, and every port in ``shift``, has 30%
+       of the period. Hops between blocks are judged by their flat paths.
+     - the flat check of each block pin's arrival against the block's own
+       budget in both modes (run record 24)
+   * - Q4
+     - In ``shift`` one tester clock drives both top trees, and the top's
+       own registers sit mostly on the small ``clk_fab`` tree, so the
+       budget reference fell off the blocks' registers by an unbounded
+       skew.
+     - serious
+     - The two top trees reach the blocks' clock pins together in
+       ``shift``: the delay goes at the shorter root (``clk_fab``), which
+       costs nothing in ``func``.
+     - the arrival at each block's clock pins in both modes at every corner
+       and hold at FF in ``shift`` on the test-bus inputs (run record 24)
+   * - Q5
+     - Channels sized by routing demand alone move every bump of the blocks
+       beyond them off the sites that each block's own drop analysis used.
+     - serious
+     - Each channel between blocks is the smallest multiple of 50 um that
+       global routing accepts, and the top's drop is reported per rail with
+       each block's own drop, their sum held to 3%.
+     - the top's bump map against each block's sites and the summed drop per
+       rail (run record 24)

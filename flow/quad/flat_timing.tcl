@@ -8,10 +8,12 @@ if {$mode ni {func shift} || $corner ni {ss tt ff} || $view ni {flat model}} {
 }
 set top_netlist $::env(QUAD_NETLIST)
 set top_spef $::env(QUAD_SPEF)
+# the block's netlist and parasitics from its build, its timing models from the committed views
+set block_build $::env(BLOCK_BUILD_VIEWS)
 set sdc constraints/seg_quad.$mode.sdc
 set folder $::env(FLAT_DIR)/$mode/$corner
 file mkdir $folder
-foreach file [list $top_netlist $top_spef $sdc $block_views/seg_channel.v $block_views/seg_channel_$corner.spef \
+foreach file [list $top_netlist $top_spef $sdc $block_build/seg_channel.v $block_build/seg_channel_$corner.spef \
         $block_views/seg_channel_$corner.lib $dac_views/seg_dac_retime_$corner.lib] {
     if {![file exists $file]} { error "$file is missing" }
 }
@@ -43,12 +45,12 @@ if {$view eq "model"} {
         read_liberty $lib_dir/$macro.lib
     }
     read_liberty $dac_views/seg_dac_retime_$corner.lib
-    read_verilog $block_views/seg_channel.v
+    read_verilog $block_build/seg_channel.v
     read_verilog $top_netlist
     link_design seg_quad
     read_spef $top_spef
     foreach index {0 1 2 3} {
-        read_spef -path u_ch$index $block_views/seg_channel_$corner.spef
+        read_spef -path u_ch$index $block_build/seg_channel_$corner.spef
     }
 }
 
@@ -332,21 +334,28 @@ foreach anchor $anchors {
 }
 close $table
 
-# endpoints of the worst rows, and of every row that the model session listed
-set wanted {}
-foreach row $rows {
-    lassign $row class check label slack
-    if {$slack ne "untimed"} { dict lappend wanted $class,$check [list $slack $label] }
-}
-set listed {}
-dict for {key entries} $wanted {
-    foreach entry [lrange [lsort -real -index 0 $entries] 0 19] { dict set listed $key,[lindex $entry 1] 1 }
-}
-if {$view eq "flat" && [file exists $folder/model_paths.tsv]} {
-    foreach line [lrange [split [string trim [read [open $folder/model_paths.tsv]]] \n] 1 end] {
-        lassign [split $line \t] class check label
-        dict set listed $class,$check,$label 1
+# endpoints of the ten worst rows of each class and check, in this view and in the model's
+proc worst_ten {rows} {
+    set ranked {}
+    foreach row $rows {
+        lassign $row class check label slack
+        # setup into a lockup latch borrows time and shows zero slack, so a hop is ranked at the receiving scan_in
+        if {$check eq "setup" && [regexp {^u_ch[012]/scan_out} $label]} continue
+        if {$slack ne "untimed"} { dict lappend ranked $class,$check [list $slack $label] }
     }
+    set found {}
+    dict for {key entries} $ranked {
+        foreach entry [lrange [lsort -real -index 0 $entries] 0 9] { dict set found $key,[lindex $entry 1] 1 }
+    }
+    return $found
+}
+set listed [worst_ten $rows]
+if {$view eq "flat"} {
+    set model_rows {}
+    foreach line [lrange [split [string trim [read [open $folder/model_paths.tsv]]] \n] 1 end] {
+        lappend model_rows [split $line \t]
+    }
+    set listed [dict merge $listed [worst_ten $model_rows]]
 }
 set table [open $folder/${view}_paths.tsv w]
 puts $table [join {class check anchor slack_ps startpoint endpoint clock} \t]

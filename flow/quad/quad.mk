@@ -8,6 +8,7 @@ BLOCK_BUILD_DIR ?= build/seg_channel_b1
 # the block's committed hand-off views, and its layout from its build
 BLOCK_VIEWS = views/seg_channel_b1
 BLOCK_GDS = $(BLOCK_BUILD_DIR)/views/seg_channel.gds
+BLOCK_BUILD_VIEWS = $(BLOCK_BUILD_DIR)/views
 DAC_VIEWS = $(BUILD_DIR)/dac
 SDC_FILE = constraints/seg_quad.func.sdc
 FLOW_SDC = constraints/seg_quad.flow.sdc
@@ -29,7 +30,7 @@ HOLD_MARGIN ?= 10
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
 
-export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR BLOCK_VIEWS BLOCK_GDS DAC_VIEWS SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS
+export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR BLOCK_VIEWS BLOCK_GDS BLOCK_BUILD_VIEWS DAC_VIEWS SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS
 export QUAD_CHANNEL QUAD_RING_X QUAD_RING_Y PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS
 
 STAGE = flow/stage.sh
@@ -92,3 +93,25 @@ ci-flow: place
 
 signoff:
 	flow/quad/signoff.sh
+
+# the project's own flat timing against the blocks' timing models, from the routed top
+FLAT_DIR ?= $(BUILD_DIR)/flat
+FLAT_NETLIST ?= $(BUILD_DIR)/6_final.v
+FLAT_SPEF ?= $(BUILD_DIR)/6_final.spef
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= ss tt ff
+STA ?= sta
+FLAT_ENV = env BUILD_DIR=$(FLAT_DIR) FLAT_DIR=$(FLAT_DIR) QUAD_NETLIST=$(FLAT_NETLIST) QUAD_SPEF=$(FLAT_SPEF)
+
+.PHONY: flat
+# the model view first, since the flat view takes its reference registers
+flat:
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  mkdir -p $(FLAT_DIR)/$$mode/$$corner runs/quad; \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_VIEW=model \
+	    $(OPENROAD_RUN) -log $(FLAT_DIR)/$$mode/$$corner/model.log flow/quad/flat_timing.tcl && \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_VIEW=flat \
+	    $(STA) -no_init -no_splash -exit flow/quad/flat_timing.tcl > $(FLAT_DIR)/$$mode/$$corner/flat.log 2>&1 && \
+	  $(PYTHON_EXE) flow/quad/flat_compare.py $(FLAT_DIR) $$mode $$corner runs/quad/flat_paths_$${mode}_$$corner.txt \
+	  || status=1; \
+	done; done; exit $$status

@@ -50,10 +50,24 @@ placeholder = layout.cell("seg_channel")
 placeholder.name = "seg_channel_abstract"
 merged = layout.create_cell("seg_channel")
 source_top = block.cell("seg_channel")
-mapping = db.CellMapping()
-mapping.from_names(layout, merged.cell_index(), block, source_top.cell_index())
-mapping.create_missing_mapping(layout, merged.cell_index(), block, source_top.cell_index())
-merged.copy_tree_shapes(source_top, mapping)
+if block.dbu != layout.dbu:
+    sys.exit(f"the block's GDS has a database unit of {block.dbu}, the top's {layout.dbu}")
+targets = {}
+for index in source_top.called_cells():
+    child = block.cell(index)
+    if child.name in kit_cells:
+        targets[index] = layout.cell(child.name).cell_index()
+    else:
+        copy = layout.create_cell(child.name)
+        copy.copy_shapes(child)
+        targets[index] = copy.cell_index()
+    if not child.is_leaf():
+        sys.exit(f"block cell {child.name} has instances of its own, which the merge does not copy")
+merged.copy_shapes(source_top)
+for instance in source_top.each_inst():
+    array = instance.cell_inst.dup()
+    array.cell_index = targets[array.cell_index]
+    merged.insert(array)
 for instance in list(top.each_inst()):
     if instance.cell_index == placeholder.cell_index():
         instance.cell_index = merged.cell_index()
