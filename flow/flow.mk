@@ -175,13 +175,17 @@ VIEW_RUN = VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD_RUN)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 STA ?= sta
 
+# B1's abstract opens its M9 supply straps to the chip's grid (run record 24); earlier releases keep theirs
+ABSTRACT_SUPPLY = $(if $(filter b1,$(VARIANT)), && $(PYTHON_EXE) flow/abstract_supply.py $(VIEW_DIR)/$(DESIGN).lef)
+ABSTRACT_SUPPLY_SCRIPT = $(if $(filter b1,$(VARIANT)), flow/abstract_supply.py)
+
 views: $(if $(filter 7_recovered,$(VIEW_SOURCE)),recover,final)
 	@mkdir -p $(VIEW_DIR)
 	@$(STAGE) $(VIEW_DIR)/$(DESIGN).gds "cp $(VIEW_FROM).gds $(VIEW_DIR)/$(DESIGN).gds" $(VIEW_FROM).gds
 	@$(STAGE) $(VIEW_DIR)/$(DESIGN).v "cp $(VIEW_FROM).v $(VIEW_DIR)/$(DESIGN).v" $(VIEW_FROM).v
 	@$(STAGE) $(VIEW_DIR)/$(DESIGN).lef \
-	  "$(VIEW_RUN) -log $(VIEW_DIR)/lef.log flow/views_lef.tcl && $(PYTHON_EXE) flow/abstract.py $(VIEW_FROM).def $(VIEW_DIR)/abstract_raw.lef $(TECH_LEF) $(VIEW_DIR)/$(DESIGN).lef" \
-	  $(VIEW_FROM).odb $(VIEW_FROM).def flow/views_lef.tcl flow/abstract.py
+	  "$(VIEW_RUN) -log $(VIEW_DIR)/lef.log flow/views_lef.tcl && $(PYTHON_EXE) flow/abstract.py $(VIEW_FROM).def $(VIEW_DIR)/abstract_raw.lef $(TECH_LEF) $(VIEW_DIR)/$(DESIGN).lef$(ABSTRACT_SUPPLY)" \
+	  $(VIEW_FROM).odb $(VIEW_FROM).def flow/views_lef.tcl flow/abstract.py$(ABSTRACT_SUPPLY_SCRIPT)
 	@for corner in $(VIEW_CORNERS); do \
 	  $(STAGE) $(VIEW_DIR)/$(DESIGN)_$$corner.spef "cp $(VIEW_FROM).spef $(VIEW_DIR)/$(DESIGN)_$$corner.spef" $(VIEW_FROM).spef || exit 1; \
 	  $(STAGE) $(VIEW_DIR)/$(DESIGN)_$$corner.lib \

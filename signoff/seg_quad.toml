@@ -1,4 +1,4 @@
-include = ["signoff/seg_quad.limits.toml"]
+include = ["signoff/seg_quad.limits.toml", "signoff/seg_quad.power.toml"]
 design = "designs/seg_quad.json"
 patience = 4
 
@@ -47,6 +47,25 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[allow]]
+what = "latch"
+names = ["u_lockup_*", "gen_hop*u_lockup.q_latch"]
+reason = "lockup latches of the scan chains, one on every hop from a top flop into a channel and from one channel into the next"
+
+# the sample reset only fans out to the four channels, whose own sign-off holds its synchronizers
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n"]
+to = ["u_ch*.smp_rst_n"]
+reason = "asynchronous sample reset, into each channel's reset synchronizers in both of its clock domains, which the channel's own sign-off judges"
+
+[[crossing]]
+scheme = "other"
+from = ["gen_hop*u_lockup.q_latch"]
+to = ["u_ch*.scan_in*"]
+modes = ["func"]
+reason = "scan hop into chain 0, which enters the next channel on its clk_fab registers; scan_en holds their scan muxes on the functional input in func, and in shift one tester clock drives both ports"
 
 [[timing.analog_port]]
 name = ["dac_out*"]

@@ -112,9 +112,53 @@ foreach index {0 1 2 3} {
 }
 
 # taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 0.5 -halo_width_y 0.5
 
 # power grid
 source flow/quad/pdn.tcl
+
+# every M9 supply pin of a block or stand-in must lie under the top's M9 straps of its net
+set open_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst_box [$inst getBBox]
+    set flip_x [expr {[$inst getOrient] in {MY R180}}]
+    set flip_y [expr {[$inst getOrient] in {MX R180}}]
+    set master_width [[$inst getMaster] getWidth]
+    set master_height [[$inst getMaster] getHeight]
+    foreach net_name {VDD VSS} {
+        set straps {}
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach shape [$wire getWires] {
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+                    lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "M9"} continue
+                set left [expr {[$inst_box xMin] + ($flip_x ? $master_width - [$geometry xMax] : [$geometry xMin])}]
+                set right [expr {[$inst_box xMin] + ($flip_x ? $master_width - [$geometry xMin] : [$geometry xMax])}]
+                set bottom [expr {[$inst_box yMin] + ($flip_y ? $master_height - [$geometry yMax] : [$geometry yMin])}]
+                set top [expr {[$inst_box yMin] + ($flip_y ? $master_height - [$geometry yMin] : [$geometry yMax])}]
+                set low $bottom
+                foreach strap [lsort -integer -index 1 $straps] {
+                    lassign $strap x0 y0 x1 y1
+                    if {$x0 <= $left && $x1 >= $right && $y0 <= $low && $y1 > $low} {
+                        set low $y1
+                    }
+                }
+                if {$low < $top} {
+                    lappend open_pins "[$inst getName]/$net_name at $left $bottom"
+                }
+            }
+        }
+    }
+}
+if {[llength $open_pins]} {
+    error "[llength $open_pins] M9 supply pins lie off the top's straps, the first [lrange $open_pins 0 2]"
+}
 
 write_db $::env(BUILD_DIR)/2_floorplan.odb

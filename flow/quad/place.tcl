@@ -11,8 +11,16 @@ remove_buffers
 # so the cells keep their initial placement by connectivity and are legalized where they stand.
 global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY)
 
-# a buffer at every port, beside its pin
+# a buffer at every port, beside its pin, but on the analog outputs, which go straight from the
+# stand-ins to their ports
+set_dont_touch [get_nets {dac_out[*]}]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach index {0 1 2 3} {
+    set drivers [get_pins -of_objects [get_nets "dac_out\[$index\]"] -filter "direction == output"]
+    if {[llength $drivers] != 1 || [get_full_name [lindex $drivers 0]] ne "u_dac$index/dac_out"} {
+        error "dac_out\[$index\] is not driven by u_dac$index alone"
+    }
+}
 
 # electrical repair, tie cells, legal placement
 estimate_parasitics -placement

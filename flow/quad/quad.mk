@@ -38,7 +38,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 BLOCK_VIEW_FILES = $(addprefix $(BLOCK_VIEWS)/seg_channel,.lef _ss.lib _tt.lib _ff.lib)
 DAC_VIEW_FILES = $(addprefix $(DAC_VIEWS)/seg_dac_retime,.lef _ss.lib _tt.lib _ff.lib)
 
-.PHONY: block-views dac-views synth floorplan place cts route final ci-flow signoff
+.PHONY: block-views dac-views synth floorplan power-sources place cts route final ci-flow signoff
 
 # revision B1 whole, then its views, with none of the top's settings in its environment
 BLOCK_ENV = env -u DESIGN -u BUILD_DIR -u SDC_FILE -u FLOW_SDC -u VT_LIST -u MACROS -u DONT_USE_CELLS \
@@ -60,6 +60,12 @@ floorplan: synth
 	@STAGE_SETTINGS="QUAD_CHANNEL QUAD_RING_X QUAD_RING_Y" $(STAGE) $(BUILD_DIR)/2_floorplan.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/2_floorplan.log flow/quad/floorplan.tcl" \
 	  $(BUILD_DIR)/1_synth.odb flow/quad/floorplan.tcl flow/quad/pdn.tcl flow/quad/kit.tcl flow/kit.tcl
+
+# the bump feed points of the sign-off's drop analysis, from the floorplan
+power-sources: floorplan
+	@$(STAGE) signoff/seg_quad.power.toml \
+	  "$(OPENROAD) -python -exit flow/quad/bumps.py $(BUILD_DIR)/2_floorplan.odb signoff/seg_channel.power.toml signoff/seg_quad.power.toml runs/quad/bumps.txt" \
+	  $(BUILD_DIR)/2_floorplan.odb flow/quad/bumps.py signoff/seg_channel.power.toml
 
 place: floorplan
 	@STAGE=3_place STAGE_SETTINGS="PLACE_DENSITY" $(STAGE) $(BUILD_DIR)/3_place.odb \
@@ -115,3 +121,10 @@ flat:
 	  $(PYTHON_EXE) flow/quad/flat_compare.py $(FLAT_DIR) $$mode $$corner runs/quad/flat_paths_$${mode}_$$corner.txt \
 	  || status=1; \
 	done; done; exit $$status
+
+# pictures of the floorplan and the routed top for the run records
+.PHONY: images
+images:
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/images.log flow/quad/floorplan_def.tcl
+	$(PYTHON_EXE) flow/quad/layout_image.py $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/2_floorplan.png
+	$(PYTHON_EXE) flow/quad/layout_image.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.png
