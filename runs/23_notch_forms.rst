@@ -158,9 +158,14 @@ carries the L on that layer. The sign-off command's ``macros:overlap``
 item stays open as a ``tool:`` row in every form, with the notch check in
 its place.
 
-Every form also fails ``macros:supply/seg_dac_retime`` (``its LEF has no
-pin with USE POWER``), because the stand-in has no supply pins. The DAC is
-fed from its own bumps over the notch, which the trial leaves out.
+Every form also failed ``macros:supply/seg_dac_retime`` (``its LEF has no
+pin with USE POWER``), because the stand-in of this case had no supply
+pins. The stand-in was then given VDD and VSS pins on M9 that continue the
+block's M9 straps over the notch, and the top's straps lie on them (run
+record 24). Its obstructions were also widened to the whole body on every
+layer but M9, and its clock and output pins moved 2 um in from the corners,
+since with windows one spacing wide around each pin the top's router found
+no access point for ``clk_smp`` (``DRT-0073``).
 
 Not run: global placement with enough cells to converge, routing of the
 sample bus across the gap, and any check of the top itself.
