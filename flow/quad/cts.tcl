@@ -16,9 +16,13 @@ detailed_placement
 # The tree builder balances the stand-ins' clock pins, which have no insertion of their own,
 # against the blocks' pins, not their registers, and clk_fab reaches the blocks before clk_smp.
 # Delay buffers are strung at the late pins, one at a time at ss, until each stand-in's clock pin
-# meets the mean arrival at the blocks' clk_smp registers, and every block's clk_fab pin meets its
-# clk_smp pin, so that one tester clock in shift reaches both pins together.
-estimate_parasitics -placement
+# meets the mean arrival at the blocks' clk_smp registers, and the blocks' clk_fab pins meet their
+# clk_smp pins, so that one tester clock in shift reaches both pins together. Arrivals come from
+# global-route parasitics: trimmed on placement estimates, the stand-ins' pins came out 15 to
+# 38 ps early after extraction, since the ring's long clock wires are slower in the estimate.
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set report_corners {ss ff}
@@ -37,15 +41,18 @@ proc pins_mean {pins} {
 proc delay_until {pins target {measured {}}} {
     global vt block dbu delays
     if {$measured eq ""} { set measured $pins }
+    # half the delay of one buffer, so that the last one lands nearest the target
     while {[pins_mean $measured] < $target - 6.0} {
         # one buffer ahead of all the pins together, beside the first of them
         lassign [split [lindex $pins 0] /] inst_name pin
         lassign [[[$block findInst $inst_name] findITerm $pin] getAvgXY] found x y
+        global_route -start_incremental
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt -load_pins [get_pins $pins] -buffer_name clkdelay_$delays \
             -net_name clknet_delay_$delays -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         incr delays
         detailed_placement
-        estimate_parasitics -placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
     }
     puts [format "%s at ss: %.1f ps, target %.1f ps" $measured [pins_mean $measured] $target]
 }
@@ -59,6 +66,10 @@ set registers [expr {[pins_mean $smp_pins] + [dict get $insertion ss clk_smp]}]
 foreach index {0 1 2 3} {
     delay_until u_dac$index/clk_smp $registers
 }
+# The frame-sync flop is the top's one port register on clk_smp. The tree builder hung it on an
+# early branch, 66 ps ahead of the lockup latches' mean after extraction, so it is trimmed to the
+# blocks' registers as well.
+delay_until frame_sync_q_reg/CLK $registers
 
 # the clk_fab root gets its delay ahead of the tree's root buffer, so every branch moves alike
 set root_loads {}
@@ -73,7 +84,7 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -13,7 +13,7 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion -verb
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental

@@ -14,7 +14,7 @@ global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY)
 # a buffer at every port, beside its pin, but on the analog outputs, which go straight from the
 # stand-ins to their ports
 set_dont_touch [get_nets {dac_out[*]}]
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 foreach index {0 1 2 3} {
     set drivers [get_pins -of_objects [get_nets "dac_out\[$index\]"] -filter "direction == output"]
     if {[llength $drivers] != 1 || [get_full_name [lindex $drivers 0]] ne "u_dac$index/dac_out"} {
@@ -23,8 +23,11 @@ foreach index {0 1 2 3} {
 }
 
 # electrical repair, tie cells, legal placement
+# Every long net of the top gets repeaters. The test bus crosses 240 um from its ports to the
+# first channel's pins, and one port buffer took 141 ps for it at ss, where the top's share of
+# the block's budget is 100 ps.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set first_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 foreach {cell port} {TIELOx1 L TIEHIx1 H} {
     set lib_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_$first_tag] 0]

@@ -25,13 +25,14 @@ QUAD_CHANNEL ?= 50
 QUAD_RING_X ?= 12.016
 QUAD_RING_Y ?= 12.0
 PLACE_DENSITY ?= 0.50
+MAX_WIRE_LENGTH ?= 60
 SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 10
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
 
 export DESIGN THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR BLOCK_VIEWS BLOCK_GDS BLOCK_BUILD_VIEWS DAC_VIEWS SDC_FILE FLOW_SDC VT_LIST MACROS DONT_USE_CELLS
-export QUAD_CHANNEL QUAD_RING_X QUAD_RING_Y PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS
+export QUAD_CHANNEL QUAD_RING_X QUAD_RING_Y PLACE_DENSITY MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS
 
 STAGE = flow/stage.sh
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -68,17 +69,17 @@ power-sources: floorplan
 	  $(BUILD_DIR)/2_floorplan.odb flow/quad/bumps.py signoff/seg_channel.power.toml
 
 place: floorplan
-	@STAGE=3_place STAGE_SETTINGS="PLACE_DENSITY" $(STAGE) $(BUILD_DIR)/3_place.odb \
+	@STAGE=3_place STAGE_SETTINGS="PLACE_DENSITY MAX_WIRE_LENGTH" $(STAGE) $(BUILD_DIR)/3_place.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_place.log flow/quad/place.tcl" \
 	  $(BUILD_DIR)/2_floorplan.odb flow/quad/place.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
 
 cts: place
-	@STAGE=4_cts STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/4_cts.odb \
+	@STAGE=4_cts STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT" $(STAGE) $(BUILD_DIR)/4_cts.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/4_cts.log flow/quad/cts.tcl" \
 	  $(BUILD_DIR)/3_place.odb flow/quad/cts.tcl flow/quad/clock_report.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
 
 route: cts
-	@STAGE=5_1_grt STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT" $(STAGE) $(BUILD_DIR)/5_1_grt.odb \
+	@STAGE=5_1_grt STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT MAX_WIRE_LENGTH" $(STAGE) $(BUILD_DIR)/5_1_grt.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_grt.log flow/quad/global_route.tcl" \
 	  $(BUILD_DIR)/4_cts.odb flow/quad/global_route.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
 	@STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
