@@ -292,9 +292,9 @@ the recovered configuration yet, and a second run with ``--record`` gave
 SIGNOFF PASS. ``make signoff`` generates the tables again from its own build
 and compares them with the committed ones.
 
-Not run: no chip-level tool has read the views, no chip-level timing or
-IR-drop analysis has used them, and the timing models were not compared
-against the flat timing of a chip.
+The views of release 1.0 and the compact derivative were read by no
+chip-level tool. B1's were read by the four-channel trial (`Four-channel
+integration`_), whose timing compared them with flat timing of the chip.
 
 Compact derivative
 ------------------
@@ -405,3 +405,69 @@ scan chains equal release 1.0's.
 .. include:: integration_tables_b1.rst
    :start-after: .. part: budgets
    :end-before: .. part: drop
+
+Four-channel integration
+------------------------
+
+The four-channel trial ``seg_quad`` places four instances of revision B1 and
+a DAC retiming stand-in in each notch, from B1's hand-off views alone, and
+signs the result off as a level of its own (run record 24). What it showed a
+chip team must do follows.
+
+Abstract and notch
+   The abstract's ``SIZE`` is the bounding box, and the L is given by
+   obstructions, so the DAC block in the notch lies inside that box. A chip
+   placer that must see the L needs an overlap layer: add ``LAYER OVERLAP
+   TYPE OVERLAP ; END OVERLAP`` to the chip's own technology LEF (OpenROAD
+   drops the layer when it comes in a second technology file) and give the
+   L as two rectangles on it (run record 23). The sign-off command used here
+   takes each instance's bounding box in every form, and its macro overlap
+   item stays open for the four pairs. ``flow/quad/check_notch.py`` checks
+   instead that no shape of the DAC block leaves the notch and no shape of
+   the block enters it.
+
+Supply straps
+   B1's abstract opens a corridor in the M9 obstruction along each of its
+   40 supply straps (VSS 3.08 um and VDD 6.28 um from the origin, then every
+   10.8 um, 1.6 um wide, mirrored with the block), 0.4 um wider than the
+   strap on each side and from edge to edge of the L (``flow/abstract_supply.py``,
+   B1 only). The chip's M9 straps must lie exactly on the block's, from its
+   south edge to its north edge. With the released abstract a strap over a
+   pin lies in the obstruction, and straps that stop at the block's edge
+   leave every block cut off from the chip's grid. Abstracts of releases
+   1.0, 1.1 and B0 keep the full M9 obstruction.
+
+Channels and tracks
+   Channels between blocks are multiples of 50 um, so that the bumps of a
+   mirrored neighbour land on the die's one bump lattice. With 50 um
+   channels the pins of the blocks on one side of each channel then lie
+   8 nm off the kit's 48 nm M4 and M5 tracks, and the router found no access
+   point for some of them (``DRT-0073``). Add a track pattern for each pin
+   lattice (here M4 at y offset 0.020 um and M5 at x offset 0.004 um). Keep
+   the chip's M5 and M6 straps 0.35 um or more from a block edge that
+   carries pins, since an M5 strap 0.12 um from the west edge left
+   ``ahb_haddr[0]`` without an access point.
+
+Clocks
+   Balance the ``clk_smp`` tree at the blocks' registers: the chip's tree to
+   each block's clock pin plus the block's insertion delay from its timing
+   model. The DAC block's clock pin must meet the same arrival, because the
+   block's output budgets count from it, and a tree builder balances it
+   against the blocks' pins unless told otherwise. In ``shift`` the two
+   clock pins of every block must see the tester clock together: delay the
+   shorter root, which costs nothing in ``func``. Balance these on routed or
+   global-route parasitics. On placement estimates the long ring wires to
+   the DAC blocks came out 15 to 38 ps early after extraction.
+
+Scan
+   Chain ``k`` of the chip runs through the four blocks in turn. Put a
+   lockup latch (``DLLx1``, transparent while its clock is low) on every hop
+   from one block to the next and from a top flop into a block, on the
+   sending side. It adds no bit to the chain.
+
+Budgets
+   The chip's port budgets must leave room for its wires. In the trial the
+   test bus and the host ports lie 190 to 240 um from the pins of the
+   blocks, whose interfaces face the die's centre, and at SS that wire is a
+   large part of the 10% of the period (test bus) and 400 ps (host bus)
+   that separate the chip's budgets from the block's.

@@ -17,12 +17,20 @@ foreach sdc [list $::env(SDC_FILE) constraints/seg_quad.shift.sdc] {
 read_sdc $::env(SDC_FILE)
 kit_settings
 
-# every endpoint timed and every port delay in place
+# every endpoint timed and every port delay in place; the analog outputs alone stay untimed
 utl::teeStringBegin
 set setup_clean [check_setup -verbose]
 set setup_report [utl::teeStringEnd]
 if {!$setup_clean} {
-    lappend failures "check_setup: [string range $setup_report 0 400]"
+    set others {}
+    foreach line [split $setup_report \n] {
+        if {[regexp {^\s+(\S+)$} $line -> object] && ![regexp {^dac_out\[[0-3]\]$} $object]} {
+            lappend others $object
+        }
+    }
+    if {[llength $others] > 0 || ![regexp {unconstrained endpoints} $setup_report]} {
+        lappend failures "check_setup: [string range $setup_report 0 400]"
+    }
 }
 
 # every supply pin on its net, the blocks' and stand-ins' too

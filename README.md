@@ -202,6 +202,46 @@ spares used (red), `runs/b1/eco_changes.txt` lists them with the touched
 nets, `runs/b1/metal_compare.txt` holds the comparison with B0, and
 `runs/b1/paths.txt` the worst paths.
 
+## Four-channel integration trial
+
+![Four-channel top, routed](runs/quad/6_final.png)
+
+`seg_quad` is the part of the chip that holds the four channels, built from
+revision B1's hand-off views alone, as a chip team would build it, and signed
+off as a level of its own (`signoff/seg_quad.toml`). Four hardened instances
+of B1 (`u_ch0` to `u_ch3`) stand in a 2 by 2 array with their notches at the
+die corners (R0 north-east, MY north-west, R180 south-west, MX south-east),
+and a DAC retiming stand-in `seg_dac_retime` (`u_dac0` to `u_dac3`: LEF,
+Liberty for each corner and a behavioural model, no GDS) sits 1 um inside
+each notch. The top adds the host decoder `seg_quad_ahb` (bits 17:16 of
+`ahb_haddr` pick the channel, and the data phase's response comes from the
+channel registered in the address phase), the frame-sync capture flop on
+`clk_smp`, the two clock trees, and the 32-bit test bus with a lockup latch
+(`DLLx1`) on every hop into a channel. The picture shows the routed top with
+the blocks in grey and the stand-ins in blue.
+
+It proves that the views can be read by a chip's tools and signed off
+there: the abstract, the timing models, the port budgets, the supply
+straps and the scan chains. It does not prove the DAC retiming block, whose
+stand-in is a black box sized to the notch, nor a package or the chip's
+supply up to the bumps.
+
+FIGURES_TABLE
+
+FLAT_TEXT
+
+What the trial changed in the block's hand-off, and what a chip team must
+do, is in the integration notes (`doc/integration.rst`, Four-channel
+integration). In short: B1's abstract now opens a corridor on M9 along each
+supply strap, so that the chip's M9 straps can lie on the block's pins (a
+top strap over a pin otherwise lies in the obstruction, and sign-off found
+the four blocks cut off from the grid); the chip's technology LEF needs its
+own overlap layer for a placer to read the L; mirrored neighbours on
+50 um channels put the pins of two blocks 8 nm off the 48 nm M4 and M5
+tracks, which the chip's router needs track patterns for; and the chip's
+tree must delay the stand-ins' clock to the blocks' register arrival and
+bring `clk_fab` to the blocks' pins with `clk_smp` for shift.
+
 ## RTL freeze
 
 The RTL is frozen at commit e63d4e5. Its last three changes each answered a
