@@ -39,7 +39,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 BLOCK_VIEW_FILES = $(addprefix $(BLOCK_VIEWS)/seg_channel,.lef _ss.lib _tt.lib _ff.lib)
 DAC_VIEW_FILES = $(addprefix $(DAC_VIEWS)/seg_dac_retime,.lef _ss.lib _tt.lib _ff.lib)
 
-.PHONY: block-views dac-views synth floorplan power-sources place cts route final ci-flow signoff
+.PHONY: block-views dac-views synth floorplan power-sources place cts route route-eco final ci-flow signoff
 
 # revision B1 whole, then its views, with none of the top's settings in its environment
 BLOCK_ENV = env -u DESIGN -u BUILD_DIR -u SDC_FILE -u FLOW_SDC -u VT_LIST -u MACROS -u DONT_USE_CELLS \
@@ -86,10 +86,17 @@ route: cts
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/quad/detail_route.tcl" \
 	  $(BUILD_DIR)/5_1_grt.odb flow/quad/detail_route.tcl flow/quad/kit.tcl flow/kit.tcl
 
-final: route block-views
+# clock buffers of the stand-ins and of clk_fab's root swapped in flavour on the routed top,
+# after extraction
+route-eco: route
+	@STAGE=5_2_clock $(STAGE) $(BUILD_DIR)/5_2_clock.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_clock.log flow/quad/clock_eco.tcl && CLOCK_SWAPS_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_clock_apply.log flow/quad/clock_eco.tcl" \
+	  $(BUILD_DIR)/5_route.odb flow/quad/clock_eco.tcl flow/quad/clock_report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE)
+
+final: route-eco block-views
 	@STAGE=6_final $(STAGE) $(BUILD_DIR)/6_final.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/quad/final.tcl" \
-	  $(BUILD_DIR)/5_route.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE)
+	  $(BUILD_DIR)/5_2_clock.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE)
 	@$(STAGE) $(BUILD_DIR)/6_final.gds \
 	  "$(PYTHON_EXE) flow/quad/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds" \
 	  $(BUILD_DIR)/6_final.def flow/quad/stream.py $(BLOCK_GDS) $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)/seg_dac_retime.lef
