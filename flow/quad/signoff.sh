@@ -10,11 +10,12 @@ logs=$out.logs
 mkdir -p "$logs"
 source flow/steps.sh
 
-step block make signoff VARIANT=b1 BUILD_DIR="$block" SIGNOFF_FLAGS="$flags"
+# revision B1's own sign-off, run whole first, unless its report is there already
+step block sh -c "[ -f build/signoff/seg_channel_b1/report.json ] || make signoff VARIANT=b1 BUILD_DIR='$block' SIGNOFF_FLAGS='$flags'"
 step flow make final VARIANT=quad BUILD_DIR="$build" BLOCK_BUILD_DIR="$block"
 step signoff signoff run signoff/seg_quad.toml -D build="$build" -D block="$block" --out "$out" $flags
 step notch openroad -python -exit flow/quad/check_notch.py "$build/6_final.odb"
-step scan_shift env SCAN_SHIFT_OUT="$logs/scan_shift" tests/quad_scan_shift.sh "$build/6_final.v" "$block/views/seg_channel.v" "$block/reports/scan_chains.txt"
+step scan_shift env QUAD_SCAN_OUT="$logs/scan_shift" tests/quad_scan_shift.sh "$build/6_final.v" "$block/views/seg_channel.v" "$block/reports/scan_chains.txt"
 step flat_timing make flat VARIANT=quad BUILD_DIR="$build" BLOCK_BUILD_DIR="$block"
 step drop_sum python3 flow/quad/drop_sum.py "$out" build/signoff/seg_channel_b1
 step bench_fault tests/quad_bench_fault.sh
