@@ -118,3 +118,21 @@ seg_channel_recovered,setup_slack_ns,0.005076
 seg_channel_recovered,synth_cells,47776
 seg_channel_recovered,timed_endpoints,38758
 seg_channel_recovered,wire_length_um,460100
+seg_quad,bench_channel_skew_cycles,0
+seg_quad,bench_latency_cycles,11
+seg_quad,bench_samples_per_cycle,128
+seg_quad,bench_workload_end_ns,78927
+seg_quad,bench_workload_start_ns,74830
+seg_quad,cell_area_um2,247.656
+seg_quad,core_area_um2,212837
+seg_quad,die_area_um2,214874
+seg_quad,excepted_endpoints,22
+seg_quad,exceptions,8
+seg_quad,hold_slack_ns,0.004831
+seg_quad,max_delays_ns,1
+seg_quad,period_ns,1
+seg_quad,power_mw,264.32
+seg_quad,setup_slack_ns,0
+seg_quad,synth_cells,361
+seg_quad,timed_endpoints,3110
+seg_quad,wire_length_um,87142.3
