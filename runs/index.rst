@@ -269,3 +269,24 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      -
      -
+   * - :doc:`23_notch_forms`
+     - 78aecf1
+     - one block and one stand-in in the notch, four forms of the L read by the placer, check_placement and sign-off's macro check
+     -
+     -
+     -
+     - not routed
+     - not routed
+     -
+     -
+   * - :doc:`24_quad_trial`
+     - 1269576 (layout), 678d854 (record)
+     - four B1 channels and stand-ins routed and signed off as seg_quad; flat timing against the models; release sign-off
+     - +449.2 (lockup latches borrow, 0)
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,834
+     - 248
+

@@ -18,6 +18,9 @@ instead of 50%, signed off and leakage-recovered beside release 1.0.
 Release 1.2 adds revision B0, release 1.0's netlist and outline with spare
 cells, and revision B1, a metal-only ECO on B0 that fixes two faults of the
 host handshake around a sample reset and reads a new `ID` version.
+Release 1.3 adds `seg_quad`, a four-channel integration trial built from
+B1's hand-off views and signed off as a level of its own, and the changes
+to B1's hand-off that it called for.
 
 ![Recovered layout](runs/recovered.png)
 
@@ -226,9 +229,56 @@ straps and the scan chains. It does not prove the DAC retiming block, whose
 stand-in is a black box sized to the notch, nor a package or the chip's
 supply up to the bumps.
 
-FIGURES_TABLE
+Figures from run 24 (`runs/24_quad_trial.rst`): the top built by `make final
+VARIANT=quad` from commit 1269576 on 8 threads (flow and routed clock ECO
+unchanged since), B1 from its release run, and `signoff run --record` of
+`signoff/seg_quad.toml` from commit c81c5ae with the lock beside it (drc in
+a run of its own on the same layout). Limits are `signoff/seg_quad.limits.toml`.
 
-FLAT_TEXT
+| Target | Limit | `seg_quad` |
+|---|---|---|
+| Bench runs, coverage, mutants | pass; 90%; 85% and 70% | 7 runs pass on RTL and both netlists; 100%; 93% and 90% |
+| Samples per cycle, four channels | 128 at least | 128 |
+| Latency from `frame_sync` at the top's port | 13 cycles at most | 11 |
+| First-sample edge across channels | 0 cycles apart | 0 |
+| Top's own cells | 12,000 at most | 1,834 placed (358 logic after synthesis), 11,673 taps and end caps |
+| Die, and area the top adds | | 504.304 by 426.080 um, 214,874 um2; 63,384 um2 over the four blocks' boxes (42%) |
+| Channels between blocks, ring | multiple of 50 um | 50 um, 12 um |
+| Global route, detailed route | no overflow, no violation | 0 overflow (1.2% of the resource used), 0 violations |
+| Setup, `func`, SS | met | +449.2 ps at the blocks' `smp_rst_n`; the lockup latches borrow time and show 0 |
+| Hold, `func` and `shift`, FF | met | +4.8 ps (`frame_sync` into its flop) and +44.0 ps |
+| Setup, `shift`, SS | met | +449.2 ps |
+| Clock checks | sign-off's | pass: port registers within 55.0 ps of their mean, skew 81.5 ps |
+| Static drop, worst rail | 3% | 2.02% (VDD), with each block's power from B1's own run (263.6 mW) |
+| Top's drop plus block's drop | 3% each rail | VDD 3.08% (2.02 + 1.07), VSS 2.18% (0.66 + 1.51) |
+| Scan chains | 32, within 5% | 1,100 to 1,106 flops, 0.55% apart, shifted end to end on the routed netlist |
+| LVS, DRC | clean | clean (stock ASAP7 rules aside) |
+| Macros | inside, no overlap, on the grid | overlap of each stand-in with its block's box open as a `tool:` row; notch check passes |
+
+
+The top's clock tree balances the blocks' registers (pin arrival plus each
+block's insertion from its model) with the stand-ins' clock pins: at SS
+the four channels' registers lie within 5.9 ps of each other and each
+stand-in within 10.6 ps of its block, at FF within 4.0 and 23.5 ps. In
+`shift` each block's `clk_fab` pin sees the tester clock 0.8 to 8.4 ps after
+its `clk_smp` pin. A routed ECO swaps 31 delay buffers in flavour to get
+there, since trims on estimated parasitics left the stand-ins up to 58 ps
+early after extraction.
+
+Flat timing (`make flat VARIANT=quad`, the four blocks' final netlists and
+parasitics linked under the top) agrees with the model-based timing on the
+top's own paths to 0.5 ps. Where a path enters a block, flat is 30 to 150 ps
+worse at SS on inputs (the model has one setup number for each pin) and 6 to
+12 ps better on the sample bus (the top derates the model's arcs again).
+Two flat misses stand, which no timing model can show: the scan hops in
+`func` at SS (-30.4 ps, data only in `shift`) and, in `shift`, the removal
+check of each block's fabric-side reset synchronizer (-19.9 ps at FF,
++14.6 ps in B1's own run), since the two clock pins now hang on separate
+top trees of about 320 ps each. Against each block's own budgets, every
+pin passes in `shift`. In `func`, `u_ch0/scan_in` (609 ps against 400 at
+SS), the south blocks' `ahb_hrdata` (1,841 ps needed against 1,800) and, at
+FF, the stand-ins' sample bus (up to 5 ps over) miss. The tables are in
+`runs/quad/flat_paths_MODE_CORNER.txt` and the causes in run record 24.
 
 What the trial changed in the block's hand-off, and what a chip team must
 do, is in the integration notes (`doc/integration.rst`, Four-channel
@@ -310,18 +360,64 @@ commit of this README, which is release 1.2.
 | `seg_channel_b0_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
 | `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` among them | 12 of 12 steps |
 
-Every configuration is signed off, and every own check passes. The
-integration tables of all four handed-over databases are generated and
-committed.
+Release 1.3 adds the four-channel trial `seg_quad` and changes B1's
+hand-off views only in its abstract, whose M9 obstruction now leaves a
+corridor along each supply strap (integration notes, Four-channel
+integration). Its release runs (run 24) were `make signoff` with
+`--release` from this checkout with the lock beside it: release 1.0 and the
+compact derivative from commit 12dd966, B0 from 4153b9c, B1 from efe903a and
+`seg_quad` from 678d854. Later commits change only documents and the
+pending list, so the inputs of every configuration equal those of the
+commit of this README, which is release 1.3.
+
+| Configuration | Verdict | Checks passed | Own checks |
+|---|---|---|---|
+| `seg_channel` | SIGNOFF PASS | 29 | 15 of 15 steps |
+| `seg_channel_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
+| `seg_channel_compact` | SIGNOFF PASS | 29 | 15 of 15 steps |
+| `seg_channel_compact_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
+| `seg_channel_b0` | SIGNOFF PASS | 29 | 15 of 15 steps |
+| `seg_channel_b0_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
+| `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` among them | 12 of 12 steps |
+| `seg_quad` | QUAD_VERDICT | QUAD_CHECKS | QUAD_OWN |
+
+The seven configurations of the block are signed off, and every own check
+of theirs passes. `seg_quad` is not signed off: its one open sign-off item
+is the `tool:` row of the stand-ins' overlap with their blocks' bounding
+boxes, where the project's notch check stands in and passes, and two of
+its own checks fail (the summed drop of VDD and the flat timing), as listed
+below and in `signoff/pending`.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
 
-`signoff/pending` is empty. The hand-off views and what the chip needs to
-integrate either block are in `doc/integration.rst`.
+The hand-off views and what the chip needs to integrate the block are in
+`doc/integration.rst`.
 
 Open:
 
+- `seg_quad:macros:overlap` (`tool:`): the sign-off command takes each
+  instance's bounding box, so each DAC stand-in in its block's notch counts
+  as an overlap in every form of the L (run record 23).
+  `flow/quad/check_notch.py` stands in for it and passes on the routed top.
+- The summed static drop of VDD at the top is 3.08% (the top's 2.02% and the
+  block's own 1.07%) against 3%. The top's analysis draws each block's
+  current at one point inside it, through the block's own M9 straps, so the
+  sum counts part of the block's drop twice (run record 24).
+- Flat timing of the top finds two misses that the timing models cannot
+  show: the scan hops in `func` at SS (-30.4 ps; they carry data only in
+  `shift`) and, in `shift` at FF, the removal check of each block's
+  fabric-side reset synchronizer (-19.9 ps, +14.6 ps in B1's own run),
+  because the block's two clock pins hang on separate top trees. Four
+  groups of block pins miss the block's own budgets in `func`:
+  `u_ch0/scan_in` (609 ps against 400 at SS), `ahb_hrdata` of `u_ch2` and
+  `u_ch3` (1,841 ps needed against 1,800), and the sample bus of three
+  blocks at FF (up to 5 ps over). None of these was fixed (run record 24).
+- The top's own registers sit 34 ps after the blocks' registers at SS and
+  19 ps before them at FF, since they share their branch with the stand-ins.
+- No four-state simulation of the top was run, and the lockup latches are
+  tested only on the netlist, since the channels' RTL leaves `scan_in`
+  unread.
 - B1's setup margin is thin: +2.5 ps at SS in sign-off, from
   `cmd_addr[4]` into `ack_rdata[27]`, where B0 has +9.0 ps. The fix adds a
   load to a buffered copy of `cmd_addr[4]`, and the read paths of the
@@ -444,6 +540,21 @@ B0 cell by cell and shape by shape (`eco/metal_compare.py`). `make findings`
 runs B1's bench on release 1.0's RTL, where the run `smp_clock_stopped`
 must hang, and `make spare-image` draws the spare clusters over a placement.
 
+`VARIANT=quad` builds the four-channel trial into `build/seg_quad/` from
+B1's committed hand-off views (`views/seg_channel_b1/`, held equal to B1's
+build by sign-off's `rebuilt` check) and B1's GDS, which it builds first
+when missing: `make final VARIANT=quad` runs synthesis of the top, the
+floorplan with its grid and bump feed points (`make power-sources`),
+placement, the clock trees with their trims, routing, the routed clock ECO
+and the GDS merge. `make flat VARIANT=quad` writes the flat and model-based
+timing tables, `make images VARIANT=quad` the pictures, and
+`make signoff VARIANT=quad` runs B1's sign-off if its report is missing, the
+top's sign-off and its own checks (notch, scan shift through the 32 chains
+of the four channels, flat timing, summed drop and the bench's fault case).
+CI adds the top's bench (`--only design,bench,coverage,mutants`), its flow
+through placement with the constraint, supply and macro checks, the early
+sign-off and the notch check.
+
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
@@ -454,13 +565,15 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
-| `rtl/` | SystemVerilog RTL, one module per file, list in `rtl/files.f` |
-| `sim/` | simulation model of the `fakeram7_64x256` macro |
+| `rtl/` | SystemVerilog RTL, one module per file, list in `rtl/files.f`; the four-channel top in `rtl/quad/` |
+| `sim/` | simulation models of the `fakeram7_64x256` macro and of the DAC retiming stand-in |
 | `model/` | bit-exact Python reference model |
-| `tb/` | self-checking testbench and the four-state bench |
-| `tests/` | generated bench cases with their generator, own check scripts (four-state, scan shift, reset crossing) and the reset-crossing check's cases |
+| `tb/` | self-checking testbenches of the block and the four-channel top, the four-state bench and the top's scan bench |
+| `tests/` | generated bench cases with their generator, own check scripts (four-state, scan shift of the block and the top, reset crossing, the top bench's fault case) and the reset-crossing check's cases |
 | `constraints/` | one SDC for each mode |
-| `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS and view stages, CI and sign-off steps |
+| `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS and view stages, CI and sign-off steps; the four-channel top's flow, stand-in views, flat timing, bump and notch checks in `flow/quad/` |
 | `eco/` | leakage-recovery ECO on the routed database, the routed hold ECO, and revision B1's patches, netlist change, routing and comparison |
+| `views/seg_channel_b1/` | B1's committed abstract and timing models, which the four-channel top reads |
+| `designs/` | design file of the four-channel top |
 | `signoff/` | sign-off configurations of the frozen and the recovered design of both outlines and of B0, of B1, their shared part, the generated bump patterns, the locked limits and the pending list |
-| `runs/` | table of runs and their records, pictures and path lists (`runs/compact/`, `runs/b0/` and `runs/b1/` for the derivative and the revisions) |
+| `runs/` | table of runs and their records, pictures and path lists (`runs/compact/`, `runs/b0/`, `runs/b1/` and `runs/quad/` for the derivative, the revisions and the four-channel top) |
