@@ -374,8 +374,10 @@ placement and the hold ECO move.
 Revision B1 is a metal-only change of B0's recovered database (:doc:`spec`,
 Revisions). For the chip:
 
-- The outline, the pins and the abstract LEF are those of B0, and every
-  cell, filler and tap stands where B0 has it. Sign-off's ``frozen`` check
+- The outline and the pins are those of B0, and every cell, filler and tap
+  stands where B0 has it. The abstract is B0's with a corridor opened in
+  its M9 obstruction along each supply strap, from release 1.3 on
+  (`Four-channel integration`_). Sign-off's ``frozen`` check
   holds the base layers, placement, ports, pin shapes and order, and the
   outline against B0, and the project's comparison holds every supply
   shape.
