@@ -379,7 +379,7 @@ commit of this README, which is release 1.3.
 | `seg_channel_b0` | SIGNOFF PASS | 29 | 15 of 15 steps |
 | `seg_channel_b0_recovered` | SIGNOFF PASS | 30, `frozen` among them | (same run) |
 | `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` among them | 12 of 12 steps |
-| `seg_quad` | QUAD_VERDICT | QUAD_CHECKS | QUAD_OWN |
+| `seg_quad` | SIGNOFF FAIL with `--release` (the `tool:` row of `macros`, which a run without it reports as open) | 30, `levels`, `rebuilt` and `record` among them | 5 of 8 steps: notch, scan shift, bench fault, B1 and flow pass; `signoff`, flat timing and summed drop fail |
 
 The seven configurations of the block are signed off, and every own check
 of theirs passes. `seg_quad` is not signed off: its one open sign-off item
