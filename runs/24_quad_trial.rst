@@ -252,6 +252,25 @@ of the drop that the block's own figure counts, and the sum counts it
 twice. ``flow/quad/drop_sum.py`` fails on VDD by 0.08 points, and the item
 is listed.
 
+Release runs
+------------
+
+Every configuration ran ``make signoff`` with ``--release`` from this
+checkout with the lock beside it: release 1.0 and the compact derivative
+from commit 12dd966, B0 from 4153b9c, B1 from efe903a and ``seg_quad`` from
+678d854. The seven configurations of the block gave SIGNOFF PASS, and their
+own checks passed (15 of 15 steps, 12 of 12 for B1). ``seg_quad`` gave::
+
+   SIGNOFF FAIL seg_quad (not signed off): 30 passed; failed: macros; not applicable: frozen, antenna, faults
+   failed steps: signoff flat_timing drop_sum
+   5 passed, 3 failed
+
+A release allows no open item, so the ``tool:`` row of the overlap counts
+as a failure there. The run with ``--record`` (``--only`` without
+``drc``) gave SIGNOFF PARTIAL with ``macros`` open on that row alone, and
+``drc`` passed in its own run on the same layout. The scan shift script and
+its bench were in the checkout and were committed in d3e897b unchanged.
+
 What failed or went unchecked
 -----------------------------
 

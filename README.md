@@ -366,8 +366,9 @@ corridor along each supply strap (integration notes, Four-channel
 integration). Its release runs (run 24) were `make signoff` with
 `--release` from this checkout with the lock beside it: release 1.0 and the
 compact derivative from commit 12dd966, B0 from 4153b9c, B1 from efe903a and
-`seg_quad` from 678d854. Later commits change only documents and the
-pending list, so the inputs of every configuration equal those of the
+`seg_quad` from 678d854, whose scan shift script and its bench were in
+the checkout and were committed unchanged in d3e897b. Later commits change
+only documents, those two files and the pending list, so the inputs of every configuration equal those of the
 commit of this README, which is release 1.3.
 
 | Configuration | Verdict | Checks passed | Own checks |
