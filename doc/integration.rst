@@ -156,7 +156,9 @@ Clocks and resets
        chip's reset controller. At power-up it must be sampled low by
        ``clk_fab`` before ``smp_rst_n`` rises, because until then the
        request of the bus handshake has no defined value
-     - as in ``func``
+     - as in ``func``. After a shift it is sampled low before ``smp_rst_n``
+       rises, as at power-up, because the shift leaves the request at a
+       shifted value
    * - ``scan_en``
      - low
      - high for the whole shift

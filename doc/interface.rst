@@ -246,22 +246,31 @@ cycle of an OKAY read and is 0 otherwise.
 
 ``req`` rises at the first ``clk_fab`` edge after the address phase. The
 sample domain decodes the access in the cycle after the edge that first sees
-``req`` high, and registers the decision at the next edge. It raises ``ack``
+``req`` high (the third ``clk_smp`` edge after ``req`` rises), and registers
+the decision at the next edge. It raises ``ack``
 two edges after that first edge for a register access, five for a pattern
 read, seven for a table read, and 7 to 13 for an arm write from STOPPED (the
 prefetch of word 0 takes longer for patterns under 33 bits). The slave
-registers the response at the third ``clk_fab`` edge after ``ack`` rises. A
-register access therefore takes five or six ``clk_fab`` cycles, an SRAM read
-six or seven and an arm write seven to nine, the larger figure when the two
-clocks' edges fall close together. The next transfer's request waits until
-the previous ``ack`` has been seen low.
+registers the response at the third ``clk_fab`` edge after ``ack`` rises.
+Counted from the ``clk_fab`` edge that accepts the transfer to the edge at
+which the master sees ``ahb_hreadyout`` high, a register access or SRAM write
+takes six ``clk_fab`` cycles, an SRAM read six or seven, an arm write from
+STOPPED seven to nine, and an ERROR from the sample domain seven. A transfer
+accepted at the edge that ends the previous transfer, or at the next edge,
+can take one cycle more, because its request waits until the previous
+``ack`` has been seen low. In a sample reset's ERROR window the first ERROR
+cycle is registered at the first ``clk_fab`` edge after the address phase.
+Outside its data phases the slave holds ``ahb_hreadyout`` high and
+``ahb_hresp`` low.
 
 A register write reaches the samples at one cycle boundary. The register
 changes at the ``clk_smp`` edge that raises ``ack``. Counted from that edge
 to the edge that launches the first cycle computed with the new value, a write to ``TABLE_SET`` or
 a tap shows in ``dac_data`` nine edges later, and a write to ``LEVELS``,
-``JITTER`` or ``P`` seven edges later. A stop takes effect one ``clk_smp``
-edge after its ``ack``.
+``JITTER`` or ``P`` seven edges later. ``STATE`` changes one ``clk_smp``
+edge before the ``ack`` of an arm from STOPPED and one edge after the
+``ack`` of a stop, so ``dac_data`` is 0 from the second edge after a stop's
+``ack``.
 
 Outcomes where requests meet
 ----------------------------
@@ -281,7 +290,7 @@ Outcomes where requests meet
    * - Arm write in ARMED or RUNNING
      - OKAY, no change
    * - Stop write in any state
-     - STOPPED at once, pipeline cleared, OKAY
+     - STOPPED one ``clk_smp`` edge after its ``ack``, pipeline cleared, OKAY
    * - Frame sync in STOPPED, or while arming
      - ignored
    * - Frame sync in ARMED

@@ -31,7 +31,7 @@ Clocks, resets and modes
      - datapath, configuration registers, all six SRAMs
    * - ``clk_fab``
      - ``clk_fab``
-     - 4.0 ns, asynchronous to ``clk_smp``
+     - 4.0 ns or any longer period, asynchronous to ``clk_smp``
      - AHB-Lite slave
    * - ``clk_scan``
      - ``clk_smp`` and ``clk_fab``
@@ -97,7 +97,9 @@ Each PRBS of length ``N`` starts from the ``N`` low bits of its seed register:
 
 A seed whose ``N`` low bits are all zero would lock the generator at zero.
 Such a seed is taken as all ones. Seeds and the source select are read at
-each frame start, so a write to them takes effect at the next frame start.
+each frame start. They are taken in the cycle after edge 0 (Pipeline and
+latency), so a frame uses a write whose register change falls at or before
+its edge 0, and a later write from the next frame start.
 
 Victim source
 ~~~~~~~~~~~~~
@@ -346,8 +348,9 @@ Scan
 
 Full scan uses 32 chains within 5% of each other in length, loaded and
 unloaded at once through ``scan_in[31:0]`` and ``scan_out[31:0]`` on the
-south edge. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. With
-8,733 scan flops the chains hold 272 or 273 flops each. Scan flops are
+south edge. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The
+8,817 scan flops of the signed-off netlists make 17 chains of 276 flops and
+15 of 275 (:doc:`integration`, Scan). Scan flops are
 ``SDFHx1``, whose output is inverted, so a chain of odd length returns its
 input inverted. The chains are stitched by placement, and the stitch writes
 the order of every chain, which the tester needs. The 92 ``clk_fab`` flops
@@ -361,7 +364,9 @@ from them (``smp_held_q``) are added after the stitch and are not in any
 chain. The scan
 ports stand in the RTL, with ``scan_out`` tied low, and are rewired by scan
 insertion. ``smp_rst_n`` is held low while ``scan_en`` falls, so that the
-end of shift writes no SRAM.
+end of shift writes no SRAM. The shift leaves ``req`` and the slave's flops
+at shifted values, as at power-up. After a shift, ``ahb_hresetn`` is sampled
+low before ``smp_rst_n`` rises, as at power-up.
 
 Verification
 ------------

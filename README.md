@@ -223,6 +223,12 @@ channel registered in the address phase), the frame-sync capture flop on
 (`DLLx1`) on every hop into a channel. The picture shows the routed top with
 the blocks in grey and the stand-ins in blue.
 
+`smp_rst_n`, `ahb_hresetn`, `clk_smp` and `clk_fab` reach the four
+channels through no logic but buffers and the clock trees, so each
+channel's reset windows hold at the top's ports. The stand-in's simulation
+model drives `dac_out[c]` with channel c's `dac_marker` one `clk_smp` edge
+later, and models no serializer.
+
 It proves that the views can be read by a chip's tools and signed off
 there: the abstract, the timing models, the port budgets, the supply
 straps and the scan chains. It does not prove the DAC retiming block, whose
