@@ -1,12 +1,13 @@
 --- a/design.json
 +++ b/design.json
-@@ -63,7 +63,8 @@
+@@ -63,7 +63,9 @@
        "+test=sram",
        "+test=scan",
        "+test=sample_reset",
 -      "+test=fabric_reset"
 +      "+test=fabric_reset",
-+      "+test=smp_clock_stopped"
++      "+test=smp_clock_stopped",
++      "+test=abandoned_access"
      ]
    },
    "spec": "doc/spec.rst",
@@ -23,7 +24,7 @@
      for (logic [15:0] address = 16'h0040; address < 16'h0064; address += 16'd4)
 --- a/tb/seg_channel_tb.sv
 +++ b/tb/seg_channel_tb.sv
-@@ -5,11 +5,16 @@
+@@ -5,11 +5,20 @@
    localparam int LATENCY = 10;
    localparam int PDJ_HISTORY = 2;
    localparam int PDJ_WORDS = (1 << PDJ_HISTORY) / 4;
@@ -38,10 +39,14 @@
 +  // after smp_rst_n falls if that is later. The slave's reset synchronizer takes up to two edges
 +  // and the ERROR response two cycles.
 +  localparam int HELD_ERROR_EDGES = 4;
++  localparam real STOP_NS = 40.0;
++  // a transfer that waited for a stopped clk_smp ends by this clk_fab edge after clk_smp runs
++  // again, a hang limit only, since the interface gives no figure for it
++  localparam int RESTART_EDGES = 24;
  
    // register map
    localparam logic [15:0] ID = 16'h0000;
-@@ -83,6 +88,7 @@
+@@ -83,6 +92,7 @@
  
    // clocks and run selection
    real smp_period = 1.0;
@@ -49,7 +54,7 @@
    real fab_phase = 0.3;
    real fab_hold_back = 0.0;
    real watchdog_ns = 200000.0;
-@@ -146,7 +152,8 @@
+@@ -146,7 +156,8 @@
      void'($value$plusargs("period_ns=%f", smp_period));
      select_run_settings();
      fork
@@ -59,23 +64,25 @@
        begin
          #(fab_phase);
          forever begin
-@@ -182,6 +189,7 @@
+@@ -182,6 +193,8 @@
        "scan":         begin fab_phase = 0.30; watchdog_ns = 200000.0; end
        "sample_reset": begin fab_phase = 0.15; watchdog_ns = 100000.0; end
        "fabric_reset": begin fab_phase = 0.40; watchdog_ns = 50000.0; end
 +      "smp_clock_stopped": begin fab_phase = 0.20; watchdog_ns = 10000.0; end
++      "abandoned_access": begin fab_phase = 0.20; watchdog_ns = 20000.0; end
        default:        watchdog_ns = 1000.0;
      endcase
    endtask
-@@ -199,6 +207,7 @@
+@@ -199,6 +212,8 @@
        "scan":         run_scan();
        "sample_reset": run_sample_reset();
        "fabric_reset": run_fabric_reset();
 +      "smp_clock_stopped": run_smp_clock_stopped();
++      "abandoned_access": run_abandoned_access();
        default:        fail({"unknown run '", test_name, "', give +test=NAME"});
      endcase
      $display("checked %0d frames, %0d output cycles against the model, %0d bus transfers",
-@@ -805,7 +814,7 @@
+@@ -805,7 +820,7 @@
      #(smp_period / 4.0);
    endtask
  
@@ -84,7 +91,7 @@
      smp_rst_n = 1'b0;
      ahb_hresetn = 1'b0;
      clear_shadow_by_sample_reset();
-@@ -820,6 +829,10 @@
+@@ -820,6 +835,10 @@
      output_check = 1'b1;
      smp_rst_n = 1'b1;
      wait_fab(2);
@@ -95,7 +102,7 @@
      host_read(ID);
    endtask
  
-@@ -1597,4 +1610,128 @@
+@@ -1597,4 +1616,300 @@
      host_read(LEVELS);
    endtask
  
@@ -221,6 +228,178 @@
 +    restart_with(3, ID, OUTCOME_MAP);
 +    host_write(LEVELS, 32'h0999_0AAA);
 +    read_registers();
++  endtask
++
++  // clk_smp runs again at a clk_fab falling edge, which keeps its old grid, about STOP_NS after it
++  // stopped, and the transfer on the bus must still be waiting then
++  task automatic restart_smp_clock(realtime stop_time);
++    int deadline;
++    string transfer;
++
++    #(stop_time + STOP_NS - $realtime);
++    @(negedge clk_fab);
++    transfer = request_write ? "write to" : "read of";
++    if (!bus_busy)
++      fail($sformatf("%s %h ended with %s while clk_smp was stopped", transfer, request_address,
++                     result_name(last_result)));
++    smp_clock_on = 1'b1;
++    deadline = fab_edge + RESTART_EDGES;
++    wait (!bus_busy || fab_edge > deadline);
++    if (bus_busy)
++      fail($sformatf("%s %h still waits %0d clk_fab edges after clk_smp runs again", transfer, request_address,
++                     RESTART_EDGES));
++  endtask
++
++  // an access abandoned by a fabric reset, with clk_smp held low the given number of edges after
++  // req rises, then the first transfer after the release
++  task automatic fabric_reset_while_stopped(bit write, logic [15:0] address, logic [31:0] data, int edges,
++                                            bit next_write, logic [15:0] next_address, logic [31:0] next_data,
++                                            output result_t abandoned);
++    realtime stop_time;
++    result_t result;
++
++    // the previous ack is seen low by then, so req rises at the clk_fab edge after the accepting one
++    wait_fab(4);
++    fork
++      begin
++        host_transfer(write, address, data, OUTCOME_DROPPED_OR_MAP);
++        result = last_result;
++      end
++      begin
++        @(bus_data_phase);
++        @(posedge clk_fab);
++        repeat (edges) @(posedge clk_smp);
++        smp_clock_on = 1'b0;
++        stop_time = $realtime;
++        @(negedge clk_fab);
++        ahb_hresetn = 1'b0;
++        @(negedge clk_fab);
++        ahb_hresetn = 1'b1;
++      end
++    join
++    abandoned = result;
++    bus_at_this_edge();
++    fork
++      host_transfer(next_write, next_address, next_data);
++      restart_smp_clock(stop_time);
++    join
++  endtask
++
++  // a read cut by a sample reset of the given width, with clk_smp held low the given number of
++  // edges after the sample domain leaves reset, then a read once the ERROR window has ended
++  task automatic sample_reset_while_stopped(real width_ns, int edges, output int edges_after_cut);
++    realtime stop_time;
++    int leave_edge;
++    int deadline;
++    bit cut_over;
++    int after_cut;
++
++    cut_over = 1'b0;
++    after_cut = 0;
++    wait_fab(4);
++    fork
++      begin
++        host_transfer(READ, LEVELS, 32'h0, OUTCOME_ERROR);
++        cut_over = 1'b1;
++      end
++      begin
++        // req rises, and smp_rst_n falls just after the next clk_smp edge
++        @(bus_data_phase);
++        @(posedge clk_fab);
++        @(posedge clk_smp);
++        #(0.3);
++        deadline = fab_edge + HELD_ERROR_EDGES;
++        assert_sample_reset();
++        fork
++          end_by(deadline);
++          begin
++            #(width_ns);
++            smp_rst_n = 1'b1;
++
++            // the sample domain leaves reset at the second clk_smp edge
++            repeat (2) @(posedge clk_smp);
++            leave_edge = fab_edge;
++            repeat (edges) begin
++              @(posedge clk_smp);
++              after_cut += cut_over;
++            end
++            smp_clock_on = 1'b0;
++            stop_time = $realtime;
++          end
++        join
++      end
++    join
++
++    // accepted at the second clk_fab edge after the sample domain leaves reset, or later
++    wait (fab_edge > leave_edge);
++    fork
++      host_read(ID);
++      restart_smp_clock(stop_time);
++    join
++    edges_after_cut = after_cut;
++  endtask
++
++  task automatic run_abandoned_access();
++    // ack rises at the fifth clk_smp edge after req for a register access, and by the 16th for an arm
++    localparam int REGISTER_EDGES = 8;
++    localparam int ARM_EDGES = 18;
++    // a sweep of cut reads ends once clk_smp runs this many edges after the ERROR before it stops
++    localparam int CUT_EDGES = 4;
++    real widths [2] = '{9.0, 0.4};
++    result_t abandoned;
++    logic [31:0] data;
++    logic [31:0] value;
++    int after_cut;
++
++    bring_up();
++
++    // a read abandoned by a fabric reset, from before the sample domain takes it to after its ack
++    for (int edges = 0; edges <= REGISTER_EDGES; edges++) begin
++      host_write(LEVELS, 32'h0123_0456 + 32'(edges));
++      host_write(JITTER, 32'h0000_089A + 32'(edges));
++      fabric_reset_while_stopped(READ, LEVELS, 32'h0, edges, READ, JITTER, 32'h0, abandoned);
++      host_read(LEVELS);
++    end
++
++    // an abandoned write, which may have been performed, then a write to another register
++    for (int edges = 0; edges <= REGISTER_EDGES; edges++) begin
++      data = 32'h1357_0000 + 32'(edges);
++      fabric_reset_while_stopped(WRITE, VICTIM_SEED, data, edges, WRITE, JITTER, 32'h0000_0100 + 32'(edges),
++                                 abandoned);
++      host_read(JITTER);
++      if (abandoned == RESULT_DROPPED) begin
++        host_read_value(VICTIM_SEED, value);
++        if (value != register_shadow[VICTIM_SEED[6:2]] && value != data)
++          fail($sformatf("VICTIM_SEED reads %h after its write of %h was dropped", value, data));
++        register_shadow[VICTIM_SEED[6:2]] = value;
++      end
++      host_read(VICTIM_SEED);
++    end
++
++    // an abandoned arm write, through the prefetch of pattern word 0
++    for (int edges = 0; edges <= ARM_EDGES; edges++) begin
++      host_write(JITTER, 32'h0000_0C00 + 32'(edges));
++      fabric_reset_while_stopped(WRITE, CTRL, 32'h1, edges, READ, JITTER, 32'h0, abandoned);
++      if (abandoned == RESULT_DROPPED) begin
++        host_read_value(STATUS, value);
++        if (value != STOPPED && value != ARMED)
++          fail($sformatf("STATUS reads %h after an arm write was dropped", value));
++        channel_state = int'(value);
++      end
++      host_read(STATUS);
++      host_write(CTRL, 32'h0);
++    end
++
++    // reads cut by a sample reset, the short one released while the cut req is still high
++    foreach (widths[index]) begin
++      after_cut = 0;
++      for (int edges = 0; after_cut < CUT_EDGES; edges++) begin
++        host_write(LEVELS, 32'h0765_0432 + 32'(edges));
++        sample_reset_while_stopped(widths[index], edges, after_cut);
++        host_write(JITTER, 32'h0000_0ABC - 32'(edges));
++        host_read(JITTER);
++      end
++    end
 +  endtask
 +
  endmodule
