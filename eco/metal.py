@@ -145,39 +145,6 @@ wire(spare("INVx4", centre(sample_reset), "rst_n of the sample domain, from its 
 for name in ("u_ahb_slave.u_smp_reset_fab.stage_reg", "u_ahb_slave.u_smp_reset_fab.rst_out_n_reg"):
     connect(pin(inst(name), "RESETN"), sample_rst_n)
 
-# fix 3: req rises only once the sample domain has seen it low; idle is registered in clk_smp,
-# synchronized into clk_fab and gates raise. The flops keep the netlist's convention (D at the
-# true value, QN inverted), so each corresponds to a register of the synthesized RTL.
-seen_low_next = pin(inst("u_regbank.req_seen_low_reg"), "D").getNet()
-stage = pin(sample_reset, "D").getNet()
-req_sync_n = pin(inst("u_regbank.u_req_sync.q_reg"), "QN").getNet()
-smp_clock = pin(inst("u_regbank.req_seen_low_reg"), "CLK").getNet()
-fab_clock = pin(inst("u_ahb_slave.u_ack_sync.q_reg"), "CLK").getNet()
-print(f"idle from {seen_low_next.getName()} | ({stage.getName()} & {req_sync_n.getName()}), "
-      f"clocked by {smp_clock.getName()}, synchronized on {fab_clock.getName()}")
-
-idle_nets = {name: new_net(f"eco_idle_{name}") for name in ("next", "q_n", "q", "meta_n", "meta", "seen_n", "blocked")}
-here = centre(inst("u_regbank.req_seen_low_reg"))
-wire(spare("AO22x1", here, "idle next: seen_low_next | (stage & !req_sync)"),
-     {"A1": stage, "A2": req_sync_n, "B1": seen_low_next, "B2": seen_low_next}, ("Y", idle_nets["next"]))
-idle_flop = spare("DFFHQNx1", here, "idle, on clk_smp")
-wire(idle_flop, {"D": idle_nets["next"], "CLK": smp_clock}, ("QN", idle_nets["q_n"]))
-wire(spare("INVx1", centre(idle_flop), "idle from the flop's QN"), {"A": idle_nets["q_n"]}, ("Y", idle_nets["q"]))
-
-here = centre(inst("u_ahb_slave.u_ack_sync.q_reg"))
-meta_flop = spare("DFFHQNx1", here, "idle synchronizer, first flop, on clk_fab")
-wire(meta_flop, {"D": idle_nets["q"], "CLK": fab_clock}, ("QN", idle_nets["meta_n"]))
-wire(spare("INVx1", centre(meta_flop), "synchronizer's first flop from its QN"), {"A": idle_nets["meta_n"]},
-     ("Y", idle_nets["meta"]))
-seen_flop = spare("DFFHQNx1", centre(meta_flop), "idle synchronizer, second flop (idle_seen), on clk_fab")
-wire(seen_flop, {"D": idle_nets["meta"], "CLK": fab_clock}, ("QN", idle_nets["seen_n"]))
-
-raise_pin = raise_loads[0]
-wire(spare("OR2x2", centre(raise_pin.getInst()), "raise blocked by smp_held or !idle_seen"),
-     {"A": held_source, "B": idle_nets["seen_n"]}, ("Y", idle_nets["blocked"]))
-connect(raise_pin, idle_nets["blocked"])
-print(f"raise reads {idle_nets['blocked'].getName()} on {raise_pin.getInst().getName()}/{raise_pin.getMTerm().getName()}")
-
 # ID version 2: bit 4 clears and bit 5 sets when a completing read executes at word 0
 bit4 = inst("u_regbank.ack_rdata\\[4\\]_reg")
 bit5 = inst("u_regbank.ack_rdata\\[5\\]_reg")
@@ -276,13 +243,48 @@ wire(spare("NOR2x1", here, "cmd_addr[6:5]==0 & cmd_addr[3:2]==0"), {"A": nets["a
 wire(spare("NOR2x1", here, "execute & word==0"), {"A": execute_n, "B": nets["word_n"]}, ("Y", nets["word0"]))
 wire(spare("OR2x2", here, "!(execute & word==0)"), {"A": execute_n, "B": nets["word_n"]}, ("Y", nets["word0_n"]))
 
+# fix 3, after the others so that their spares stay as they were: req rises only once the sample
+# domain has seen it low. idle is registered in clk_smp, synchronized into clk_fab and gates
+# raise. The flops keep the netlist's convention (D at the true value, QN inverted), so each
+# corresponds to a register of the synthesized RTL.
+seen_low_next = pin(inst("u_regbank.req_seen_low_reg"), "D").getNet()
+stage = pin(sample_reset, "D").getNet()
+req_sync_n = pin(inst("u_regbank.u_req_sync.q_reg"), "QN").getNet()
+smp_clock = pin(inst("u_regbank.req_seen_low_reg"), "CLK").getNet()
+fab_clock = pin(inst("u_ahb_slave.u_ack_sync.q_reg"), "CLK").getNet()
+print(f"idle from {seen_low_next.getName()} | ({stage.getName()} & {req_sync_n.getName()}), "
+      f"clocked by {smp_clock.getName()}, synchronized on {fab_clock.getName()}")
+
+idle_nets = {name: new_net(f"eco_idle_{name}") for name in ("next", "q_n", "q", "meta_n", "meta", "seen_n", "blocked")}
+here = centre(inst("u_regbank.req_seen_low_reg"))
+wire(spare("AO22x1", here, "idle next: seen_low_next | (stage & !req_sync)"),
+     {"A1": stage, "A2": req_sync_n, "B1": seen_low_next, "B2": seen_low_next}, ("Y", idle_nets["next"]))
+idle_flop = spare("DFFHQNx1", here, "idle, on clk_smp")
+wire(idle_flop, {"D": idle_nets["next"], "CLK": smp_clock}, ("QN", idle_nets["q_n"]))
+wire(spare("INVx1", centre(idle_flop), "idle from the flop's QN"), {"A": idle_nets["q_n"]}, ("Y", idle_nets["q"]))
+
+here = centre(inst("u_ahb_slave.u_ack_sync.q_reg"))
+meta_flop = spare("DFFHQNx1", here, "idle synchronizer, first flop, on clk_fab")
+wire(meta_flop, {"D": idle_nets["q"], "CLK": fab_clock}, ("QN", idle_nets["meta_n"]))
+wire(spare("INVx1", centre(meta_flop), "synchronizer's first flop from its QN"), {"A": idle_nets["meta_n"]},
+     ("Y", idle_nets["meta"]))
+seen_flop = spare("DFFHQNx1", centre(meta_flop), "idle synchronizer, second flop (idle_seen), on clk_fab")
+wire(seen_flop, {"D": idle_nets["meta"], "CLK": fab_clock}, ("QN", idle_nets["seen_n"]))
+
+raise_pin = raise_loads[0]
+wire(spare("OR2x2", centre(raise_pin.getInst()), "raise blocked by smp_held or !idle_seen"),
+     {"A": held_source, "B": idle_nets["seen_n"]}, ("Y", idle_nets["blocked"]))
+connect(raise_pin, idle_nets["blocked"])
+print(f"raise reads {idle_nets['blocked'].getName()} on {raise_pin.getInst().getName()}/{raise_pin.getMTerm().getName()}")
+
 # the record: spares used and where, and every net whose pins changed
 with open(record, "w") as out:
     out.write("spare\tcell\tx_um\ty_um\tuse\n")
     for instance, purpose in used:
         x, y = centre(instance)
         out.write(f"{instance.getName()}\t{instance.getMaster().getName()}\t{x / dbu:.2f}\t{y / dbu:.2f}\t{purpose}\n")
-    out.write(f"\nclock leaf of the new flop: {leaf.getName()}\n\ntouched nets ({len(touched)}):\n")
+    out.write(f"\nclock leaf of smp_held_q: {leaf.getName()}\nclock nets of idle and its synchronizer: "
+              f"{smp_clock.getName()}, {fab_clock.getName()}\n\ntouched nets ({len(touched)}):\n")
     for name in sorted(touched):
         out.write(f"{name}\n")
 with open(net_list, "w") as out:
