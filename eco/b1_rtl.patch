@@ -33,23 +33,28 @@
    // acknowledge from the sample domain
    logic ack_seen;
  
-@@ -43,6 +55,15 @@
+@@ -43,6 +55,20 @@
      .q   (ack_seen)
    );
  
-+  // the sample domain has seen req low since its last access or reset
++  // idle: the sample domain has seen req low since its last access or reset. Its first stage takes
++  // the falling edge, so that idle, which sets one clk_smp edge after that domain leaves reset,
++  // reaches raise no later than the release of smp_held.
++  logic idle_meta;
 +  logic idle_seen;
 +
-+  seg_sync u_idle_sync (
-+    .clk (clk_fab),
-+    .d   (idle),
-+    .q   (idle_seen)
-+  );
++  always_ff @(negedge clk_fab) begin
++    idle_meta <= idle;
++  end
++
++  always_ff @(posedge clk_fab) begin
++    idle_seen <= idle_meta;
++  end
 +
    // transfer decisions
    localparam logic [1:0] NONSEQ = 2'b10;
    localparam logic [1:0] SEQ = 2'b11;
-@@ -57,15 +78,17 @@
+@@ -57,15 +83,17 @@
  
    assign accept = ahb_hsel & ahb_hready & (ahb_htrans == NONSEQ | ahb_htrans == SEQ);
  
@@ -76,24 +81,7 @@
    always_ff @(posedge clk_fab) begin
 --- a/rtl/seg_channel.sv
 +++ b/rtl/seg_channel.sv
-@@ -34,11 +34,13 @@
-   // sample-domain reset
-   logic rst_n;
-   logic rst;
-+  logic rst_next_n;
- 
-   seg_reset_sync u_smp_reset (
--    .clk       (clk_smp),
--    .rst_in_n  (smp_rst_n),
--    .rst_out_n (rst_n)
-+    .clk        (clk_smp),
-+    .rst_in_n   (smp_rst_n),
-+    .rst_out_n  (rst_n),
-+    .rst_next_n (rst_next_n)
-   );
- 
-   assign rst = ~rst_n;
-@@ -52,11 +54,14 @@
+@@ -52,11 +52,14 @@
    logic        ack;
    logic        ack_error;
    logic [31:0] ack_rdata;
@@ -109,7 +97,7 @@
      .ahb_hsel      (ahb_hsel),
      .ahb_haddr     (ahb_haddr),
      .ahb_htrans    (ahb_htrans),
-@@ -74,7 +79,8 @@
+@@ -74,7 +77,8 @@
      .req_size_ok   (req_size_ok),
      .ack           (ack),
      .ack_error     (ack_error),
@@ -119,15 +107,7 @@
    );
  
    // registers
-@@ -111,6 +117,7 @@
-   ) u_regbank (
-     .clk                (clk_smp),
-     .rst                (rst),
-+    .rst_next_n         (rst_next_n),
-     .scan_en            (scan_en),
-     .req                (req),
-     .req_write          (req_write),
-@@ -120,6 +127,7 @@
+@@ -120,6 +124,7 @@
      .ack                (ack),
      .ack_error          (ack_error),
      .ack_rdata          (ack_rdata),
@@ -137,15 +117,7 @@
      .stop_request       (stop_request),
 --- a/rtl/seg_regbank.sv
 +++ b/rtl/seg_regbank.sv
-@@ -3,6 +3,7 @@
- ) (
-   input  logic                          clk,
-   input  logic                          rst,
-+  input  logic                          rst_next_n,
-   input  logic                          scan_en,
-   input  logic                          req,
-   input  logic                          req_write,
-@@ -12,6 +13,7 @@
+@@ -12,6 +12,7 @@
    output logic                          ack,
    output logic                          ack_error,
    output logic [31:0]                   ack_rdata,
@@ -153,7 +125,7 @@
    input  logic [1:0]                    state,
    output logic                          arm_request,
    output logic                          stop_request,
-@@ -42,7 +44,7 @@
+@@ -42,7 +43,7 @@
  );
  
    localparam int PDJ_WORDS = 2**PDJ_HISTORY / 4;
@@ -162,55 +134,12 @@
    localparam logic [1:0] STOPPED = 2'd0;
  
    // register word index, address bits 6:2
-@@ -89,6 +91,10 @@
-   assign dropped = req_seen_low | !req_sync;
- 
-   // req must be seen low after a reset, so an access cut by the reset is never repeated
-+  logic seen_low_next;
-+
-+  assign seen_low_next = !rst & !start & (req_seen_low | !req_sync);
-+
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       req_seen_low <= 1'b0;
-@@ -97,7 +103,7 @@
-       waiting <= 1'b0;
-       ack <= 1'b0;
-     end else begin
--      req_seen_low <= !start & (req_seen_low | !req_sync);
-+      req_seen_low <= seen_low_next;
-       decode <= start;
-       execute <= decode;
-       waiting <= (execute & needs_wait) | (waiting & !done);
-@@ -105,6 +111,12 @@
+@@ -105,6 +106,8 @@
      end
    end
  
-+  // the slave raises req only while idle is high. idle follows req_seen_low and also rises at the
-+  // edge that leaves reset if req is low there, so that it reaches clk_fab with the reset's release.
-+  always_ff @(posedge clk) begin
-+    idle <= seen_low_next | (rst_next_n & !req_sync);
-+  end
++  assign idle = req_seen_low;
 +
    // held buses copied at the edge that first sees req
    logic        cmd_write;
    logic [15:0] cmd_addr;
---- a/rtl/seg_reset_sync.sv
-+++ b/rtl/seg_reset_sync.sv
-@@ -1,7 +1,8 @@
- module seg_reset_sync (
-   input  logic clk,
-   input  logic rst_in_n,
--  output logic rst_out_n
-+  output logic rst_out_n,
-+  output logic rst_next_n
- );
- 
-   logic stage;
-@@ -17,4 +18,6 @@
-     end
-   end
- 
-+  assign rst_next_n = stage;
-+
- endmodule

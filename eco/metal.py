@@ -244,32 +244,25 @@ wire(spare("NOR2x1", here, "execute & word==0"), {"A": execute_n, "B": nets["wor
 wire(spare("OR2x2", here, "!(execute & word==0)"), {"A": execute_n, "B": nets["word_n"]}, ("Y", nets["word0_n"]))
 
 # fix 3, after the others so that their spares stay as they were: req rises only once the sample
-# domain has seen it low. idle is registered in clk_smp, synchronized into clk_fab and gates
-# raise. The flops keep the netlist's convention (D at the true value, QN inverted), so each
-# corresponds to a register of the synthesized RTL.
-seen_low_next = pin(inst("u_regbank.req_seen_low_reg"), "D").getNet()
-stage = pin(sample_reset, "D").getNet()
-req_sync_n = pin(inst("u_regbank.u_req_sync.q_reg"), "QN").getNet()
-smp_clock = pin(inst("u_regbank.req_seen_low_reg"), "CLK").getNet()
+# domain has seen it low. req_seen_low is synchronized into clk_fab, its first stage on the falling
+# edge, and gates raise. The flops keep the netlist's convention (D at the true value, QN inverted),
+# so each corresponds to a register of the synthesized RTL.
+seen_low = inst("u_regbank.req_seen_low_reg")
 fab_clock = pin(inst("u_ahb_slave.u_ack_sync.q_reg"), "CLK").getNet()
-print(f"idle from {seen_low_next.getName()} | ({stage.getName()} & {req_sync_n.getName()}), "
-      f"clocked by {smp_clock.getName()}, synchronized on {fab_clock.getName()}")
+print(f"idle from {pin(seen_low, 'QN').getNet().getName()}, synchronized on {fab_clock.getName()}")
 
-idle_nets = {name: new_net(f"eco_idle_{name}") for name in ("next", "q_n", "q", "meta_n", "meta", "seen_n", "blocked")}
-here = centre(inst("u_regbank.req_seen_low_reg"))
-wire(spare("AO22x1", here, "idle next: seen_low_next | (stage & !req_sync)"),
-     {"A1": stage, "A2": req_sync_n, "B1": seen_low_next, "B2": seen_low_next}, ("Y", idle_nets["next"]))
-idle_flop = spare("DFFHQNx1", here, "idle, on clk_smp")
-wire(idle_flop, {"D": idle_nets["next"], "CLK": smp_clock}, ("QN", idle_nets["q_n"]))
-wire(spare("INVx1", centre(idle_flop), "idle from the flop's QN"), {"A": idle_nets["q_n"]}, ("Y", idle_nets["q"]))
-
+idle_nets = {name: new_net(f"eco_idle_{name}") for name in ("level", "clock_n", "meta_n", "meta", "seen_n", "blocked")}
+# the synchronizer's cells first, with the clock inverter beside its flop
 here = centre(inst("u_ahb_slave.u_ack_sync.q_reg"))
-meta_flop = spare("DFFHQNx1", here, "idle synchronizer, first flop, on clk_fab")
-wire(meta_flop, {"D": idle_nets["q"], "CLK": fab_clock}, ("QN", idle_nets["meta_n"]))
+meta_flop = spare("DFFHQNx1", here, "idle synchronizer, first flop, on the falling edge of clk_fab")
+wire(spare("INVx1", centre(meta_flop), "clk_fab inverted for the first flop"), {"A": fab_clock}, ("Y", idle_nets["clock_n"]))
+wire(meta_flop, {"D": idle_nets["level"], "CLK": idle_nets["clock_n"]}, ("QN", idle_nets["meta_n"]))
 wire(spare("INVx1", centre(meta_flop), "synchronizer's first flop from its QN"), {"A": idle_nets["meta_n"]},
      ("Y", idle_nets["meta"]))
 seen_flop = spare("DFFHQNx1", centre(meta_flop), "idle synchronizer, second flop (idle_seen), on clk_fab")
 wire(seen_flop, {"D": idle_nets["meta"], "CLK": fab_clock}, ("QN", idle_nets["seen_n"]))
+wire(spare("INVx1", centre(seen_low), "idle, req_seen_low from its flop's QN"), {"A": pin(seen_low, "QN").getNet()},
+     ("Y", idle_nets["level"]))
 
 raise_pin = raise_loads[0]
 wire(spare("OR2x2", centre(raise_pin.getInst()), "raise blocked by smp_held or !idle_seen"),
@@ -283,8 +276,8 @@ with open(record, "w") as out:
     for instance, purpose in used:
         x, y = centre(instance)
         out.write(f"{instance.getName()}\t{instance.getMaster().getName()}\t{x / dbu:.2f}\t{y / dbu:.2f}\t{purpose}\n")
-    out.write(f"\nclock leaf of smp_held_q: {leaf.getName()}\nclock nets of idle and its synchronizer: "
-              f"{smp_clock.getName()}, {fab_clock.getName()}\n\ntouched nets ({len(touched)}):\n")
+    out.write(f"\nclock leaf of smp_held_q: {leaf.getName()}\nclock net of idle's synchronizer: {fab_clock.getName()}"
+              f"\n\ntouched nets ({len(touched)}):\n")
     for name in sorted(touched):
         out.write(f"{name}\n")
 with open(net_list, "w") as out:

@@ -26,12 +26,10 @@ keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "a metal-only fix on spare cells: every cell and filler stays as placed and only the touched nets are routed again, on M2 to M6, so every shape from V6 up stays as taped out, and the rails and straps on M1 to M6 are compared shape by shape by the project's own check, since those layers also carry the rerouted signals"
 
-# idle, the sample domain's report that it has seen req low, is the spare flop that eco/metal.py
-# takes beside req_seen_low (runs/b1/eco_changes.txt)
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_r02_c00_dff_1"]
-reason = "idle of the four-phase handshake, from clk_smp into clk_fab, where two spare flops synchronize it before raise reads it"
+from = ["u_regbank.req_seen_low_reg"]
+reason = "idle of the four-phase handshake (req seen low since the last access or reset), from clk_smp into clk_fab, where two spare flops synchronize it before raise reads it, the first on the falling edge"
 
 # the fix connects spares that B0 already leaks through, so leakage must not rise over B0's recovered
 # 0.807 mW at TT with the workload's activity (run 17)
