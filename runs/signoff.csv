@@ -57,16 +57,16 @@ seg_channel_b1,bench_workload_start_ns,18488
 seg_channel_b1,cell_area_um2,8220.36
 seg_channel_b1,core_area_um2,37032.3
 seg_channel_b1,die_area_um2,37872.5
-seg_channel_b1,excepted_endpoints,192
+seg_channel_b1,excepted_endpoints,194
 seg_channel_b1,exceptions,10
-seg_channel_b1,hold_slack_ns,0.003811
+seg_channel_b1,hold_slack_ns,0.003774
 seg_channel_b1,max_delays_ns,1
 seg_channel_b1,period_ns,1
-seg_channel_b1,power_mw,65.8987
-seg_channel_b1,setup_slack_ns,0.000394
-seg_channel_b1,synth_cells,47866
-seg_channel_b1,timed_endpoints,38760
-seg_channel_b1,wire_length_um,461403
+seg_channel_b1,power_mw,65.9005
+seg_channel_b1,setup_slack_ns,0.002561
+seg_channel_b1,synth_cells,48305
+seg_channel_b1,timed_endpoints,38764
+seg_channel_b1,wire_length_um,461491
 seg_channel_compact,bench_latency_cycles,10
 seg_channel_compact,bench_samples_per_cycle,32
 seg_channel_compact,bench_workload_end_ns,22585
