@@ -38,6 +38,8 @@ STAGE = flow/stage.sh
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 BLOCK_VIEW_FILES = $(addprefix $(BLOCK_VIEWS)/seg_channel,.lef _ss.lib _tt.lib _ff.lib)
 DAC_VIEW_FILES = $(addprefix $(DAC_VIEWS)/seg_dac_retime,.lef _ss.lib _tt.lib _ff.lib)
+# every stage that times the top reads the macros' timing models
+TIMING_VIEW_FILES = $(filter %.lib,$(BLOCK_VIEW_FILES) $(DAC_VIEW_FILES))
 
 .PHONY: block-views dac-views synth floorplan power-sources place cts route route-eco final ci-flow signoff
 
@@ -71,17 +73,17 @@ power-sources: floorplan
 place: floorplan
 	@STAGE=3_place STAGE_SETTINGS="PLACE_DENSITY MAX_WIRE_LENGTH" $(STAGE) $(BUILD_DIR)/3_place.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_place.log flow/quad/place.tcl" \
-	  $(BUILD_DIR)/2_floorplan.odb flow/quad/place.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
+	  $(BUILD_DIR)/2_floorplan.odb flow/quad/place.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC) $(TIMING_VIEW_FILES)
 
 cts: place
 	@STAGE=4_cts STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT" $(STAGE) $(BUILD_DIR)/4_cts.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/4_cts.log flow/quad/cts.tcl" \
-	  $(BUILD_DIR)/3_place.odb flow/quad/cts.tcl flow/quad/clock_report.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
+	  $(BUILD_DIR)/3_place.odb flow/quad/cts.tcl flow/quad/clock_report.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC) $(TIMING_VIEW_FILES)
 
 route: cts
 	@STAGE=5_1_grt STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT MAX_WIRE_LENGTH" $(STAGE) $(BUILD_DIR)/5_1_grt.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_grt.log flow/quad/global_route.tcl" \
-	  $(BUILD_DIR)/4_cts.odb flow/quad/global_route.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC)
+	  $(BUILD_DIR)/4_cts.odb flow/quad/global_route.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC) $(TIMING_VIEW_FILES)
 	@STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/quad/detail_route.tcl" \
 	  $(BUILD_DIR)/5_1_grt.odb flow/quad/detail_route.tcl flow/quad/kit.tcl flow/kit.tcl
@@ -91,12 +93,12 @@ route: cts
 route-eco: route
 	@STAGE=5_2_clock $(STAGE) $(BUILD_DIR)/5_2_clock.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_clock.log flow/quad/clock_eco.tcl && CLOCK_SWAPS_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_clock_apply.log flow/quad/clock_eco.tcl" \
-	  $(BUILD_DIR)/5_route.odb flow/quad/clock_eco.tcl flow/quad/clock_report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE)
+	  $(BUILD_DIR)/5_route.odb flow/quad/clock_eco.tcl flow/quad/clock_report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
 
 final: route-eco block-views
 	@STAGE=6_final $(STAGE) $(BUILD_DIR)/6_final.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/quad/final.tcl" \
-	  $(BUILD_DIR)/5_2_clock.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE)
+	  $(BUILD_DIR)/5_2_clock.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
 	@$(STAGE) $(BUILD_DIR)/6_final.gds \
 	  "$(PYTHON_EXE) flow/quad/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds" \
 	  $(BUILD_DIR)/6_final.def flow/quad/stream.py $(BLOCK_GDS) $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)/seg_dac_retime.lef
