@@ -127,9 +127,14 @@ four-channel integration trial's plan, before its top was built.
      - serious
      - The sample domain copies the held buses when it first sees ``req``.
        After a fabric reset the first request waits four ``clk_fab`` edges
-       and for ``ack`` low.
+       and for ``ack`` low. That wait fails when ``clk_smp`` stops before the
+       abandoned access raises ``ack``, so B1's request also waits for
+       ``idle``, the sample domain's report that it has seen ``req`` low.
      - bench run ``fabric_reset``: register and table reads abandoned at
-       seven delays, each followed by a transfer at the release edge
+       seven delays, each followed by a transfer at the release edge. B1's
+       bench run ``abandoned_access``: a read, a write and an arm abandoned
+       with ``clk_smp`` stopped 0 to 8 (arm 0 to 18) edges after ``req``
+       rises, which passes on B1's RTL and netlists (run record 25)
    * - S2
      - With ``D`` of 2.5 samples, the delay of the edge between UI 9 and 10
        was looked up with bits 11, 10 and 9, so the entry of one edge
@@ -182,10 +187,14 @@ four-channel integration trial's plan, before its top was built.
      - serious
      - B1: the fabric synchronizer takes the sample domain's synchronized
        reset (``rst_n``), so transfers get ERROR until that domain has left
-       reset, with or without ``clk_smp``.
+       reset, with or without ``clk_smp``. A transfer cut by the reset, with
+       ``clk_smp`` stopped from the edge that leaves reset, still hung, so
+       ``req`` also waits for ``idle``.
      - bench run ``smp_clock_stopped`` of B1's patched bench: hangs on
-       the RTL of release 1.0 and B0, passes on B1's RTL and netlist (run
-       record 18)
+       the RTL of release 1.0 and B0 (run record 18). B1's bench run
+       ``abandoned_access``: reads cut by a 9 ns and a 0.4 ns sample reset
+       with ``clk_smp`` stopped 0 to 6 and 0 to 15 edges after the domain
+       leaves reset. Both pass on B1's RTL and netlists (run record 25)
    * - T3
      - Software cannot tell B1 from B0, since ``ID`` is unchanged.
      - minor

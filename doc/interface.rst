@@ -258,7 +258,9 @@ takes six ``clk_fab`` cycles, an SRAM read six or seven, an arm write from
 STOPPED seven to nine, and an ERROR from the sample domain seven. A transfer
 accepted at the edge that ends the previous transfer, or at the next edge,
 can take one cycle more, because its request waits until the previous
-``ack`` has been seen low. In a sample reset's ERROR window the first ERROR
+``ack`` has been seen low, and in B1 until the sample domain has seen
+``req`` low (at the same ``clk_smp`` edge, or after a transfer cut by a
+sample reset). In a sample reset's ERROR window the first ERROR
 cycle is registered at the first ``clk_fab`` edge after the address phase.
 Outside its data phases the slave holds ``ahb_hreadyout`` high and
 ``ahb_hresp`` low.
@@ -317,18 +319,25 @@ Outcomes where requests meet
        the fall is not affected, and a transfer accepted up to the first
        ``clk_fab`` edge after the sample domain leaves reset ends with ERROR.
    * - Transfer while ``clk_smp`` is stopped
-     - Waits until ``clk_smp`` runs. After a sample reset released while
-       ``clk_smp`` is stopped, release 1.0 and B0 give the first transfer no
-       response until the next sample or fabric reset, and B1 answers ERROR
-       until the sample domain has left reset.
+     - Waits until ``clk_smp`` runs. In B1 it is then served, also after a
+       reset of either domain that met a transfer, and transfers get ERROR
+       while the sample domain is held in reset. In release 1.0 and B0 the
+       first transfer after a sample reset released while ``clk_smp`` is
+       stopped gets no response until the next sample or fabric reset. The
+       first transfer after a fabric reset that dropped an access which the
+       sample domain had taken, or after a sample reset that cut a transfer,
+       can be answered OKAY by the abandoned access (the wrong read data, or
+       a lost write) or get no response, when ``clk_smp`` stops before the
+       sample domain has seen ``req`` low (:doc:`spec`, Revisions).
    * - Sample reset during a staged SRAM write
      - staged slices are cleared; a later commit writes zeros below the
        committed slice
    * - Fabric reset during a transfer
-     - the transfer is dropped without a response; an access that the sample
-       domain had started completes there; the first transfer after the
-       release waits until four ``clk_fab`` edges after the release and until
-       ``ack`` is seen low
+     - The transfer is dropped without a response, and an access that the
+       sample domain had started completes there. The first transfer after
+       the release is served. Its request waits until four ``clk_fab`` edges
+       after the release and until ``ack`` is seen low, and in B1 until the
+       sample domain has seen ``req`` low, with ``clk_smp`` stopped too.
    * - ``scan_en`` high, or sample reset asserted
      - no SRAM write
 
@@ -361,4 +370,5 @@ Reset values and windows
        nothing accepted
    * - ``ahb_hresetn`` sampled high again
      - a transfer at that edge is accepted; its request waits four
-       ``clk_fab`` edges
+       ``clk_fab`` edges, and in B1 until the sample domain has seen ``req``
+       low

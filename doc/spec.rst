@@ -333,7 +333,9 @@ A fabric reset (``ahb_hresetn`` low) stops only the slave. From the first
 finishes an access that it had started. A transfer in the first cycle after
 the release is accepted, and its request waits until four ``clk_fab`` edges
 after the release and until the synchronized ``ack`` is low, so that the
-acknowledge of an abandoned access can never answer it.
+acknowledge of an abandoned access can never answer it. In B1 the request
+also waits until the sample domain has seen ``req`` low, which holds this
+rule while ``clk_smp`` is stopped (Revisions, The request after a reset).
 
 Clock gating
 ------------
@@ -359,9 +361,9 @@ while the launching clock is low) where that chain passes to the
 ``clk_smp`` tree. A synchronizer's first stage is always followed in its
 chain by its second stage. The flops of the
 two reset synchronizers are the only flops of the netlist left out of the
-chains. The spare flops of revision B0 and the one that revision B1 takes
-from them (``smp_held_q``) are added after the stitch and are not in any
-chain. The scan
+chains. The spare flops of revision B0 and the three that revision B1
+takes from them (``smp_held_q``, ``idle_meta`` and ``idle_seen``) are
+added after the stitch and are not in any chain. The scan
 ports stand in the RTL, with ``scan_out`` tied low, and are rewired by scan
 insertion. ``smp_rst_n`` is held low while ``scan_en`` falls, so that the
 end of shift writes no SRAM. The shift leaves ``req`` and the slave's flops
@@ -861,7 +863,8 @@ Release 1.0 is the signed-off design. Revision B0 builds the same RTL and
 adds spare cells to the layout, so it behaves as release 1.0 at all ports.
 Revision B1 is a metal-only change of B0 made from those spare cells. It
 corrects two faults in the way the slave answers during a sample reset and
-sets the version field of ``ID`` to 2. The RTL of B1 is the frozen RTL with
+one in the handshake after a reset with ``clk_smp`` stopped, and sets the
+version field of ``ID`` to 2. The RTL of B1 is the frozen RTL with
 ``eco/b1_rtl.patch`` applied to a copy, and its bench adds
 ``eco/b1_bench.patch``. ``VARIANT=b0`` and ``VARIANT=b1`` select the
 revisions in every make target.
@@ -1028,11 +1031,52 @@ ERROR window
 Condition on clk_smp
 ~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 and B0 a transfer after a sample reset needs ``clk_smp`` to
-have run two edges since ``smp_rst_n`` rose. B1 lifts this condition,
-because its slave answers ERROR until the sample domain has left reset. In all revisions the sample domain performs
-every access, so a transfer made while ``clk_smp`` is stopped outside a
-sample reset waits until ``clk_smp`` runs.
+The sample domain performs every access, so a transfer made while
+``clk_smp`` is stopped outside a sample reset waits until ``clk_smp`` runs.
+In B1 it is then served, after a reset of either domain too. In release 1.0
+and B0 a transfer after a sample reset needs ``clk_smp`` to have run two
+edges since ``smp_rst_n`` rose, and ``clk_smp`` must run while a reset of
+either domain meets a transfer, or the next transfer can be answered by an
+abandoned access or get no response (The request after a reset). B1 lifts
+both conditions.
+
+The request after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 and B0 the slave raises the next ``req`` without knowing
+that the sample domain has seen the last one low. After a fabric reset it
+waits four ``clk_fab`` edges and for the synchronized ``ack`` low, and after
+a sample reset for ``smp_held`` low. ``u_req_sync`` has no reset and keeps
+its value while ``clk_smp`` is stopped, so neither wait shows that the
+domain has seen ``req`` low, and two cases go wrong:
+
+- A fabric reset drops a transfer whose access the sample domain has taken,
+  and ``clk_smp`` stops before that access raises ``ack``. The domain never
+  sees ``req`` fall, so ``dropped`` stays low, and when ``clk_smp`` runs
+  again the abandoned access raises ``ack`` while the next ``req`` is high.
+  The slave takes it for the next transfer. A read returns the abandoned
+  access's data and a write is lost, both with OKAY.
+- A sample reset cuts a transfer, and ``clk_smp`` stops between the edge
+  that leaves reset and a few edges after the cut ``req`` falls. The next
+  ``req`` rises before the domain has seen ``req`` low, ``req_seen_low``
+  never sets, and the transfer gets no response until the next reset.
+
+In B1 ``raise`` also needs ``idle_seen``, the regbank's ``req_seen_low``
+(``idle``) synchronized into ``clk_fab``. ``req_seen_low`` is high once the
+sample domain has seen ``req`` low since its last access or reset, so an
+access abandoned by a fabric reset completes in the sample domain with
+``dropped`` set and no ``ack`` before the next ``req`` can reach it. In
+normal operation it rises at the ``clk_smp`` edge at which ``ack`` falls.
+After a sample reset it rises at the first edge out of reset, one
+``clk_smp`` edge after ``rst_n``, which the fabric synchronizer takes to
+release ``smp_held``. Its first flop (``idle_meta``) therefore samples
+on the falling edge of ``clk_fab``, so that ``idle_seen`` rises no later
+than ``smp_held`` falls at every phase of the two clocks, and the cycle
+counts of :doc:`interface` and the ERROR window hold. The second flop has
+half a ``clk_fab`` period to resolve. After a sample reset that cuts a
+transfer, the next request waits until the domain has seen the cut ``req``
+low, which can add one cycle to a transfer accepted at the edge that ends
+the ERROR.
 
 Crossings and scan in B1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1040,9 +1084,10 @@ Crossings and scan in B1
 The reset pins of the fabric synchronizer are driven from the ``clk_smp``
 flop ``u_smp_reset.rst_out_n`` instead of the port. That crossing starts at a
 ``clk_smp`` register and is bounded by the 1.0 ns maximum delay from
-``clk_smp`` to ``clk_fab``. ``smp_held_q`` is a spare ``DFFHQNx1``, so it
-stays out of the scan chains together with the four flops of the reset
-synchronizers.
+``clk_smp`` to ``clk_fab``, as is the crossing from ``req_seen_low`` into
+``idle_meta``. ``smp_held_q``, ``idle_meta`` and ``idle_seen`` are
+spare ``DFFHQNx1`` cells, so they stay out of the scan chains together with
+the four flops of the reset synchronizers.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -1072,6 +1117,14 @@ nearest to the logic it serves.
      - The sample synchronizer's output flop gives ``rst`` on its ``QN``.
        The inverter beside it gives ``rst_n``, which the reset pins of both
        flops of ``u_smp_reset_fab`` take in place of the buffered port.
+   * - ``idle_meta`` and ``idle_seen`` at ``raise``
+     - 2 ``DFFHQNx1``, 3 ``INVx1``, ``OR2x2``
+     - Beside ``u_ack_sync`` two flops synchronize ``req_seen_low``, the
+       first clocked through an inverter on ``u_ack_sync``'s clock net, the
+       second on that net, each ``QN`` inverted into the next D as the
+       synthesized netlist does. An inverter beside ``req_seen_low`` gives
+       its true value. An ``OR2`` of ``smp_held`` and the second flop's
+       ``QN`` replaces ``smp_held`` at ``raise``.
    * - ``ID`` version 2
      - 3 ``NAND2x1``, 3 ``NOR2x1``, 3 ``OR2x2``, ``INVx1``, ``OAI21x1``
      - Beside the buffered copies of the ``QN`` outputs of ``cmd_addr[6:2]``

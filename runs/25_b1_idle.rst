@@ -1,0 +1,88 @@
+B1 handshake after a reset with clk_smp stopped
+===============================================
+
+Two faults of the slave's handshake showed with ``clk_smp`` stopped in the
+middle of a transfer. A fabric reset that dropped an access which the sample
+domain had taken, with ``clk_smp`` held low before that access raised
+``ack``, let the access answer the next transfer once ``clk_smp`` ran again:
+a read of ``JITTER`` returned the value of ``LEVELS`` with OKAY, and a write
+was lost. A sample reset that cut a read, with ``clk_smp`` held low from the
+edge that leaves reset, left the next read without a response. Releases
+1.0, 1.1, B0 and B1 as released in 1.2 and 1.3 share the RTL of the
+handshake.
+
+Cause and fix
+-------------
+
+The slave raised the next ``req`` after four ``clk_fab`` edges and the
+synchronized ``ack`` low (fabric reset), or after ``smp_held`` low (sample
+reset). Neither shows that the sample domain has seen ``req`` low, and
+``u_req_sync`` keeps its last value while ``clk_smp`` is stopped, so the
+domain could take the next ``req`` for the one it was serving, or never set
+``req_seen_low``. ``raise`` now also needs ``req_seen_low`` synchronized into
+``clk_fab`` (specification, Revisions, The request after a reset).
+
+``req_seen_low`` sets one ``clk_smp`` edge after the domain leaves reset.
+Through a plain two-flop synchronizer it would reach ``raise`` one
+``clk_fab`` edge after the release of ``smp_held`` when the domain leaves
+reset within 1 ns before a ``clk_fab`` edge, and a transfer accepted at the
+second edge after the release would take seven cycles instead of six. The
+first form of the fix therefore added a ``clk_smp`` flop that also rose at
+the edge that leaves reset, from the sample synchronizer's first stage
+(commit 10ffcf8). It passed the bench and routed clean, but sign-off's
+crossing check failed it:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed
+           fail reset/smp_rst_n: smp_rst_n to u_smp_reset.stage_reg: stage 1 of 2 (u_smp_reset.stage_reg)
+           must feed one flip-flop of its own clock and nothing else, and feeds spare_r02_c00_dff_1,
+           u_smp_reset.rst_out_n_reg
+
+That stage can be metastable at the release, so no logic may read it. The
+fix kept (commit fe7e226 and later) synchronizes ``req_seen_low`` itself and
+samples it first on the falling edge of ``clk_fab``. Set at most one
+``clk_smp`` period after ``rst_n``, it is taken by the falling edge before
+the rising edge at which the fabric synchronizer releases ``smp_held``, so
+``idle_seen`` is never later than that release. The second flop has half a
+``clk_fab`` period (2 ns) to resolve.
+
+Bench
+-----
+
+B1's bench adds the run ``abandoned_access`` (``eco/b1_bench.patch``). It
+drops a read, a write and an arm by a fabric reset, with ``clk_smp`` held low
+after 0 to 8 edges (the arm 0 to 18) counted from the ``clk_fab`` edge at
+which ``req`` rises, and cuts a read by a 9 ns and a 0.4 ns sample reset
+with ``clk_smp`` held low 0 to 6 and 0 to 15 edges after the domain leaves
+reset. ``clk_smp`` stays stopped about 40 ns each time. On B1's RTL before
+the fix (commit 2289fca) the run failed, and each part run alone showed one
+of the faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - First failure on the RTL before the fix
+     - Failing points
+   * - read dropped
+     - ``read of 0024 returned 01230459, expected 0000089d``
+     - 3 and 4 edges
+   * - write dropped
+     - ``read of 0024 returned 00000102, expected 00000103``
+     - 3 and 4 edges
+   * - arm dropped
+     - ``read of 0024 returned 00000000, expected 00000c03``
+     - 3 to 15 edges
+   * - read cut, 9 ns reset
+     - ``read of 0000 still waits 24 clk_fab edges after clk_smp runs again``
+     - 0 edges
+   * - read cut, 0.4 ns reset
+     - the same hang
+     - 0 to 9 edges
+
+With the fix every point passes, and the eleven earlier runs pass
+unchanged. The run checks no cycle count after ``clk_smp`` restarts (it
+fails only after 24 ``clk_fab`` edges), accepts either outcome for a dropped
+write or arm, runs at one ``clk_fab`` phase, and does not abandon SRAM
+accesses.

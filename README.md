@@ -20,7 +20,9 @@ cells, and revision B1, a metal-only ECO on B0 that fixes two faults of the
 host handshake around a sample reset and reads a new `ID` version.
 Release 1.3 adds `seg_quad`, a four-channel integration trial built from
 B1's hand-off views and signed off as a level of its own, and the changes
-to B1's hand-off that it called for.
+to B1's hand-off that it called for. Release 1.4 mends B1's handshake after
+a reset with `clk_smp` stopped, on six more spares, and rebuilds
+`seg_quad` from the mended views.
 
 ![Recovered layout](runs/recovered.png)
 
@@ -134,12 +136,14 @@ within 26.2 um of a cluster. The spares are tied low, RVT, outside the scan
 chains and kept through repair (specification, Floorplan, Spare cells). The
 picture is B0's placement with the clusters in blue.
 
-B1 is a metal-only change of B0's recovered database that uses 15 of the
+B1 is a metal-only change of B0's recovered database that uses 21 of the
 spares (specification, Revisions). It registers the sample reset's
 assertion once in `clk_fab` before the slave's responses read it (finding
 T1 of `doc/design_review.rst`), takes the fabric side's copy of the sample
-reset from the sample domain's own synchronized reset (T2), and sets the
-version field of `ID` to 2 (T3). No cell is added, moved, resized or
+reset from the sample domain's own synchronized reset (T2), raises `req`
+only once the sample domain has seen it low, so that an access abandoned
+by either reset can never answer the next transfer with `clk_smp` stopped
+(S1 and T2), and sets the version field of `ID` to 2 (T3). No cell is added, moved, resized or
 swapped. The RTL and bench of B1 are release 1.0's with `eco/b1_rtl.patch`
 and `eco/b1_bench.patch` applied to a copy in the build folder.
 
@@ -173,26 +177,27 @@ swapped the buffers above it to SLVT. `runs/b0/paths.txt` lists the 10
 worst setup paths at SS in `func` and hold paths at FF in both modes of the
 recovered database, and `runs/b0/final.png` shows the frozen layout.
 
-Figures of B1 from run 21 (`runs/21_b1_routing.rst`): the ECO of commit
-c55be51 on B0's recovered database, both rebuilt from the committed files,
-and `make signoff VARIANT=b1` with `--release` from commit 6f2d3f8 with the
-lock beside it. Its own targets are the frozen base and leakage not above
-B0's recovered figure. The netlist change is that of run 18.
+Figures of B1 from run 25 (`runs/25_b1_idle.rst`): B0 and the ECO rebuilt
+from the committed files, the ECO of commit fe7e226 on B0's recovered
+database, and `make signoff VARIANT=b1` with `--release` from commit db47c75
+with the lock beside it. Its own targets are the frozen base and leakage not
+above B0's recovered figure.
 
 | Target | Limit | B1 | Run, commit |
 |---|---|---|---|
-| Finding T1, reset crossing of the netlist | fails on B0, passes on B1 | `tests/reset_crossing.py`: FAIL on B0's recovered netlist, PASS on B1's | run 21, 6f2d3f8 |
-| Finding T2, transfer after a reset with `clk_smp` stopped | hangs on B0, ERROR then served on B1 | bench run `smp_clock_stopped`: hangs on release 1.0's RTL (`make findings`), passes on B1's RTL and both netlists | run 21 |
-| `ID` | 0x53454722 | 0x53454722 in every bench run | run 21 |
-| Bench, coverage, mutants | as release 1.0 | 11 runs pass on RTL and both netlists, 100% and 100%, 100% and 95% | run 21 |
-| Equivalence to the synthesized patched RTL | proved | 8,822 of 8,822 registers, 291 outputs | run 21 |
-| Metal only against B0 | no cell added, moved, resized or swapped | 0 of each; 15 spares used, 35 nets routed again (33 of the change, 2 released), `frozen` passed on base layers, placement, ports, pins and V6 up | run 21 |
-| Masks cut again | | M1 to M6, V1 to V5 | run 21 |
-| Setup, `func`, SS | met | +2.5 ps, `cmd_addr[4]` into `ack_rdata[27]` | run 21 |
-| Hold, `func` and `shift`, FF | met | +3.8 and +3.8 ps, at `scan_in[5]` | run 21 |
-| Leakage at TT, workload | B0's recovered 0.807 mW at most | 0.807 mW | run 21 |
-| Static IR drop, worst rail | 3% | 1.51% | run 21 |
-| Routing and DRC | clean | clean (stock ASAP7 rules aside) | run 21 |
+| Finding T1, reset crossing of the netlist | fails on B0, passes on B1 | `tests/reset_crossing.py`: FAIL on B0's recovered netlist, PASS on B1's | run 25, db47c75 |
+| Finding T2, transfer after a reset with `clk_smp` stopped | hangs on B0, ERROR then served on B1 | bench run `smp_clock_stopped`: hangs on release 1.0's RTL (`make findings`), passes on B1's RTL and both netlists | run 25 |
+| Findings S1 and T2, transfer after an access abandoned or cut with `clk_smp` stopped | served with its own data | bench run `abandoned_access`: wrong data, a lost write and hangs on the B1 RTL of releases 1.2 and 1.3, passes on B1's RTL and both netlists | run 25 |
+| `ID` | 0x53454722 | 0x53454722 in every bench run | run 25 |
+| Bench, coverage, mutants | as release 1.0 | 12 runs pass on RTL and both netlists, 100% and 100%, 100% and 95% | run 25 |
+| Equivalence to the synthesized patched RTL | proved | 8,824 of 8,824 registers, 291 outputs | run 25 |
+| Metal only against B0 | no cell added, moved, resized or swapped | 0 of each; 21 spares used, 44 nets routed again (42 of the change, 2 released), `frozen` passed on base layers, placement, ports, pins and V6 up | run 25 |
+| Masks cut again | | M1 to M6, V1 to V5 | run 25 |
+| Setup, `func`, SS | met | +2.6 ps, `cmd_addr[4]` into `ack_rdata[27]` | run 25 |
+| Hold, `func` and `shift`, FF | met | +3.8 and +4.1 ps, at `scan_in[5]` | run 25 |
+| Leakage at TT, workload | B0's recovered 0.807 mW at most | 0.807 mW | run 25 |
+| Static IR drop, worst rail | 3% | 1.51% | run 25 |
+| Routing and DRC | clean | clean (stock ASAP7 rules aside) | run 25 |
 
 Run 18 routed the change with every other net held as special wiring, and
 left corner-to-corner spacings on M2 and M3 that its router does not check
@@ -403,6 +408,16 @@ The hand-off views and what the chip needs to integrate the block are in
 
 Open:
 
+- Releases 1.0 and 1.1, B0, and B1 as released in 1.2 and 1.3 (commit
+  2289fca and earlier) keep the handshake fault of the request after a
+  reset: with `clk_smp` stopped before the sample domain has seen `req`
+  low, the first transfer after a fabric reset that dropped an access can
+  be answered OKAY with the abandoned access's data or lose its write, and
+  the first transfer after a sample reset that cut one can get no response
+  (specification, Revisions, The request after a reset). The chip must keep
+  `clk_smp` running through such resets with them. B1's `ID` still reads
+  0x53454722, so software cannot tell the mended B1 from the B1 of
+  releases 1.2 and 1.3.
 - `seg_quad:macros:overlap` (`tool:`): the sign-off command takes each
   instance's bounding box, so each DAC stand-in in its block's notch counts
   as an overlap in every form of the L (run record 23).
