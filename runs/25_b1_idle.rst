@@ -86,3 +86,91 @@ unchanged. The run checks no cycle count after ``clk_smp`` restarts (it
 fails only after 24 ``clk_fab`` edges), accepts either outcome for a dropped
 write or arm, runs at one ``clk_fab`` phase, and does not abandon SRAM
 accesses.
+
+The ECO
+-------
+
+``eco/metal.py`` makes the new change after the earlier ones, so these keep
+their 15 spares. It takes six more (``runs/b1/eco_changes.txt``): two
+``DFFHQNx1`` beside ``u_ack_sync`` and a third ``INVx1`` on the clock of
+the first, inverters between the stages and at ``req_seen_low``, and an
+``OR2x2`` at ``raise``. The routing session of run 21 routed the 42 touched
+nets and the two released ones on M2 to M6:
+
+.. code-block:: text
+
+   21 spares used, 42 nets touched
+   [INFO DRT-0199]   Number of violations = 193.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   rerouted 44 nets, 0 of them neighbours
+   setup at ss: worst slack 2.6 ps, TNS 0.0 ps, 0 failing endpoints
+   hold at ff: worst slack 3.8 ps, TNS 0.0 ps, 0 failing endpoints
+
+The routing stage took 16 minutes on 8 threads. B0 was rebuilt first from
+the committed files (63 minutes of stage time to its recovered database,
+release 1.0's synthesis and global placement included).
+``eco/metal_compare.py`` against B0 (``runs/b1/metal_compare.txt``): no cell
+added, removed, resized or moved, 21 nets added, 44 rerouted, layers M1 to
+M6 and V1 to V5 changed, supply wiring the same, 0 router violations.
+
+Sign-off
+--------
+
+The record of B1's figures was renewed first with ``signoff run
+signoff/seg_channel_b1.toml --record --only
+design,size,exceptions,constrained,slack,power,placement,routing,bench,crossings,equiv``
+(commit db47c75), since the resynthesized reference has 48,305 cells
+(47,866 before) and the synchronizer adds two excepted endpoints. Then
+``make signoff VARIANT=b1 SIGNOFF_FLAGS="--release -j 6"`` from db47c75:
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... synth_cells=48305 ... cell_area_um2=8220.4 wire_length_um=4.6149e+05 power_mw=65.9 setup_slack_ns=0.002561 hold_slack_ns=0.00383 ...
+   PASS  equiv        6 of 6 items passed (8824 of 8824 registers, 291 outputs)
+   PASS  crossings    9 of 9 items passed
+   PASS  gatesim      24 of 24 items passed
+   11 passed, 1 failed (integration_tables)
+
+The own step ``integration_tables`` failed because the committed tables
+were those of run 21: the mean clock arrivals moved by up to 1.1 ps and the
+port slacks by up to 4 ps. ``doc/integration_tables_b1.rst`` was written again from this run
+and the step's comparison, run by hand on the same build and sign-off
+folder, then matched. Scan shift, four-state, reset crossing on B1 (PASS)
+and B0 (FAIL, as expected), the metal-only comparison, Vt shares,
+utilization and leakage at SS passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B1, run 21
+     - B1, this run
+   * - Setup, ``func``, SS
+     - +2.5 ps
+     - +2.6 ps, ``cmd_addr[4]`` into ``ack_rdata[27]``
+   * - Hold, ``func`` and ``shift``, FF
+     - +3.8 and +3.8 ps
+     - +3.8 and +4.1 ps, at ``scan_in[5]``
+   * - Spares, rerouted nets
+     - 15, 35
+     - 21, 44
+   * - Registers proved equivalent
+     - 8,822
+     - 8,824
+   * - Leakage at TT, workload
+     - 0.807 mW
+     - 0.807 mW
+   * - Static drop, VDD and VSS
+     - 1.07%, 1.51%
+     - 1.07%, 1.51%
+   * - Power, workload at TT
+     - 65.90 mW
+     - 65.90 mW
+
+The first form of the fix (commit 10ffcf8) was routed and signed off the
+same way before the crossing failure above. Its routing ended with 0
+violations and +3.0 ps of setup. A run of ``make views`` started while its
+final stage was still writing wrote the same SPEF twice at once, and the
+final stage stopped on a syntax error in it; the stage was run again alone.

@@ -290,3 +290,13 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 1,834
      - 248
 
+   * - :doc:`25_b1_idle`
+     - fe7e226 (ECO), db47c75 (B1 release), see the record for seg_quad
+     - B1's handshake after a reset with clk_smp stopped, on six more spares; B1 release sign-off; seg_quad rebuilt from the new views
+     - +2.6 (B1)
+     - 0
+     - +3.8 (B1)
+     - 0
+     - 0
+     - 53,272
+     - 8,220

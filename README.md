@@ -393,12 +393,28 @@ commit of this README, which is release 1.3.
 | `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` among them | 12 of 12 steps |
 | `seg_quad` | SIGNOFF FAIL with `--release` (the `tool:` row of `macros`, which a run without it reports as open) | 30, `levels`, `rebuilt` and `record` among them | 5 of 8 steps: notch, scan shift, bench fault, B1 and flow pass; `signoff`, flat timing and summed drop fail |
 
-The seven configurations of the block are signed off, and every own check
-of theirs passes. `seg_quad` is not signed off: its one open sign-off item
-is the `tool:` row of the stand-ins' overlap with their blocks' bounding
-boxes, where the project's notch check stands in and passes, and two of
-its own checks fail (the summed drop of VDD and the flat timing), as listed
-below and in `signoff/pending`.
+Release 1.4 mends B1's handshake after a reset with `clk_smp` stopped
+(run record 25) and keeps every other configuration as it was. B1 was
+rebuilt from B0's recovered database, itself rebuilt from the committed
+files, and `seg_quad` from B1's new views. Their release runs were `make
+signoff` with `--release` from this checkout with the lock beside it: B1
+from commit db47c75 and `seg_quad` from commit 1b894c6 with B1's views of
+commit 2e6fe9b. Release 1.0, the compact derivative and B0 keep their
+release 1.3 runs, since none of their inputs changed.
+
+| Configuration | Verdict | Checks passed | Own checks |
+|---|---|---|---|
+| `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` and `record` among them | 11 of 12 steps; `integration_tables` failed on the tables of run 21 and matched after they were written again from this run |
+| `seg_quad` | SIGNOFF FAIL with `--release` (the `tool:` row of `macros`) | 30, `levels`, `rebuilt` and `record` among them | 5 of 8 steps: block, flow, notch, scan shift and bench fault pass; `signoff`, flat timing and summed drop fail, with run 24's figures |
+
+The seven configurations of the block are signed off. `seg_quad` is not
+signed off: its one open sign-off item is the `tool:` row of the stand-ins'
+overlap with their blocks' bounding boxes, where the project's notch check
+stands in and passes, and two of its own checks fail (the summed drop of
+VDD and the flat timing), as listed below and in `signoff/pending`. The
+top's layout is that of run 24: with B1's new timing models its stages
+gave the same clock trims and the same 31 swaps of the routed clock ECO,
+and its sign-off gave run 24's figures.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
