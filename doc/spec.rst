@@ -1067,11 +1067,12 @@ sample domain has seen ``req`` low since its last access or reset, so an
 access abandoned by a fabric reset completes in the sample domain with
 ``dropped`` set and no ``ack`` before the next ``req`` can reach it. In
 normal operation it rises at the ``clk_smp`` edge at which ``ack`` falls.
-After a sample reset it rises at the first edge out of reset, one
-``clk_smp`` edge after ``rst_n``, which the fabric synchronizer takes to
-release ``smp_held``. Its first flop (``idle_meta``) therefore samples
-on the falling edge of ``clk_fab``, so that ``idle_seen`` rises no later
-than ``smp_held`` falls at every phase of the two clocks, and the cycle
+After a sample reset with ``req`` low it rises at the first edge out of
+reset, one ``clk_smp`` edge after ``rst_n``, which the fabric synchronizer
+takes to release ``smp_held``. Its first flop (``idle_meta``) therefore
+samples on the falling edge of ``clk_fab``. Because a ``clk_smp`` period is
+at most half a ``clk_fab`` period, ``idle_seen`` then rises no later than
+``smp_held`` falls at every phase of the two clocks, and the cycle
 counts of :doc:`interface` and the ERROR window hold. The second flop has
 half a ``clk_fab`` period to resolve. After a sample reset that cuts a
 transfer, the next request waits until the domain has seen the cut ``req``

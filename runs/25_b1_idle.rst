@@ -174,3 +174,49 @@ same way before the crossing failure above. Its routing ended with 0
 violations and +3.0 ps of setup. A run of ``make views`` started while its
 final stage was still writing wrote the same SPEF twice at once, and the
 final stage stopped on a syntax error in it; the stage was run again alone.
+
+Four-channel top
+----------------
+
+B1's new timing models went to ``views/seg_channel_b1`` (commit 2e6fe9b).
+The abstract is unchanged, and the models differ by the clock arrivals
+of the touched clock nets (the block's ``clk_fab`` insertion is 1 ps later).
+The first rebuild of ``seg_quad`` reran synthesis only, whose netlist does
+not depend on the models, so every later stage kept its inputs and its
+trims. Commit 1b894c6 makes the models inputs of every stage that times the
+top. With it, placement, the clock trees, global route and the routed clock
+ECO ran again, gave the same trims and the same 31 swaps, and detailed
+routing was not needed again. ``make signoff VARIANT=quad
+SIGNOFF_FLAGS="--release -j 8"`` from 1b894c6:
+
+.. code-block:: text
+
+   SIGNOFF FAIL seg_quad (not signed off): 30 passed; failed: macros; not applicable: frozen, antenna, faults
+   FAIL  macros       10 of 11 items passed
+           fail overlap: 4 overlaps: u_ch0 and u_dac0 at (421.576, 327.06), ... [open: tool: ...]
+   PASS  rebuilt      4 of 4 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       20 of 20 items passed
+   5 passed, 3 failed (signoff, flat_timing, drop_sum)
+
+The macro check still takes each instance's bounding box, so the ``tool:``
+row stays. Every figure equals run 24's: setup 0 (the lockup latches
+borrow), hold +4.8 ps in ``func`` and +44.0 ps in ``shift`` at FF, VDD drop
+2.02%, summed with the block's 3.08%. In the flat tables
+(``runs/quad/flat_paths_*``) the pin figures move by up to 1.3 ps, the
+worst flat hold in ``func`` at SS by 1.9 ps, and the ``clk_fab`` arrivals
+inside a block now reach 612 ps at the inverted clock of ``idle_meta``. The
+scan hops in ``func`` at SS still miss by 30.4 ps, the removal check of the fabric-side reset
+synchronizer in ``shift`` at FF by 19.8 ps, and ``ahb_hrdata`` of ``u_ch2``
+and ``u_ch3`` needs 1,842 and 1,826 ps against the block's 1,800. The
+top's bench of seven runs, its scan shift through the 32 chains and the
+bench's fault case pass on the mended B1.
+
+Not run
+-------
+
+The new run drives no transfer into an SRAM access that a reset abandons,
+no cut write, and no next transfer later than the first edge at which it
+is served. No figure bounds the restart after ``clk_smp`` stops. The
+metastability of ``idle_meta`` rests on half a ``clk_fab`` period of
+resolution, which no check here measures.

@@ -245,6 +245,8 @@ VARIANT=quad` from commit 1269576 on 8 threads (flow and routed clock ECO
 unchanged since), B1 from its release run, and `signoff run --record` of
 `signoff/seg_quad.toml` from commit c81c5ae with the lock beside it (drc in
 a run of its own on the same layout). Limits are `signoff/seg_quad.limits.toml`.
+Rebuilt from B1's mended views (run record 25), the top has the same layout
+and its release run gives the same figures.
 
 | Target | Limit | `seg_quad` |
 |---|---|---|
