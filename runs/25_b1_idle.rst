@@ -137,7 +137,8 @@ The own step ``integration_tables`` failed because the committed tables
 were those of run 21: the mean clock arrivals moved by up to 1.1 ps and the
 port slacks by up to 4 ps. ``doc/integration_tables_b1.rst`` was written again from this run
 and the step's comparison, run by hand on the same build and sign-off
-folder, then matched. Scan shift, four-state, reset crossing on B1 (PASS)
+folder, then matched. The same command from commit 8bec641, with the new
+tables, gave SIGNOFF PASS with the same figures and 12 of 12 steps. Scan shift, four-state, reset crossing on B1 (PASS)
 and B0 (FAIL, as expected), the metal-only comparison, Vt shares,
 utilization and leakage at SS passed.
 

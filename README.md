@@ -179,8 +179,8 @@ recovered database, and `runs/b0/final.png` shows the frozen layout.
 
 Figures of B1 from run 25 (`runs/25_b1_idle.rst`): B0 and the ECO rebuilt
 from the committed files, the ECO of commit fe7e226 on B0's recovered
-database, and `make signoff VARIANT=b1` with `--release` from commit db47c75
-with the lock beside it. Its own targets are the frozen base and leakage not
+database, and `make signoff VARIANT=b1` with `--release` from commits db47c75
+and 8bec641 with the lock beside it. Its own targets are the frozen base and leakage not
 above B0's recovered figure.
 
 | Target | Limit | B1 | Run, commit |
@@ -400,13 +400,14 @@ Release 1.4 mends B1's handshake after a reset with `clk_smp` stopped
 rebuilt from B0's recovered database, itself rebuilt from the committed
 files, and `seg_quad` from B1's new views. Their release runs were `make
 signoff` with `--release` from this checkout with the lock beside it: B1
-from commit db47c75 and `seg_quad` from commit 1b894c6 with B1's views of
-commit 2e6fe9b. Release 1.0, the compact derivative and B0 keep their
+from commit db47c75 and again from 8bec641, after its integration tables
+were written again, and `seg_quad` from commit 1b894c6 with B1's views of
+commit 2e6fe9b. Later commits change only documents and run records. Release 1.0, the compact derivative and B0 keep their
 release 1.3 runs, since none of their inputs changed.
 
 | Configuration | Verdict | Checks passed | Own checks |
 |---|---|---|---|
-| `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` and `record` among them | 11 of 12 steps; `integration_tables` failed on the tables of run 21 and matched after they were written again from this run |
+| `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` and `record` among them | 12 of 12 steps (from 8bec641; the run from db47c75 failed `integration_tables` on the tables of run 21) |
 | `seg_quad` | SIGNOFF FAIL with `--release` (the `tool:` row of `macros`) | 30, `levels`, `rebuilt` and `record` among them | 5 of 8 steps: block, flow, notch, scan shift and bench fault pass; `signoff`, flat timing and summed drop fail, with run 24's figures |
 
 The seven configurations of the block are signed off. `seg_quad` is not
