@@ -5,8 +5,8 @@ import sys
 import odb
 import openroad
 
-# revisions B0 and B1 keep release 1.0's outline and add spare cells
-SPARES_EXPECTED = os.environ.get("VARIANT", "") in ("b0", "b1")
+# revisions B0, B1 and C0 keep release 1.0's outline and add spare cells
+SPARES_EXPECTED = os.environ.get("VARIANT", "") in ("b0", "b1", "c0")
 if SPARES_EXPECTED:
     os.environ["VARIANT"] = ""
 import outline  # noqa: E402

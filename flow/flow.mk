@@ -1,6 +1,7 @@
 DESIGN ?= seg_channel
 # empty for release 1.0, compact for the compact-outline derivative (flow/outline.py), b0 for
-# revision B0 with spare cells on release 1.0's outline, b1 for its metal-only ECO
+# revision B0 with spare cells on release 1.0's outline, b1 for its metal-only ECO, c0 for the
+# all-layer revision on that outline
 VARIANT ?=
 NAME = $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 THREADS ?= 8
@@ -51,7 +52,7 @@ synth:
 	@RTL_FILES="$(RTL_FILES)" STAGE_SETTINGS="VT_LIST MACROS DONT_USE_CELLS" $(STAGE) $(BUILD_DIR)/1_synth.odb \
 	  "$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/1_synth_odb.log flow/synth_odb.tcl" \
 	  $(RTL_FILELIST) $(RTL_FILES) flow/synth.tcl flow/synth_odb.tcl flow/kit.tcl $(SDC_FILE)
-else ifneq ($(VARIANT),b1)
+else ifeq ($(filter b1 c0,$(VARIANT)),)
 # the derivative's netlist is release 1.0's, copied
 synth:
 	@$(MAKE) --no-print-directory synth VARIANT= BUILD_DIR=$(SYNTH_BUILD_DIR)
@@ -61,7 +62,22 @@ synth:
 	  $(SYNTH_BUILD_DIR)/1_synth.odb $(SYNTH_BUILD_DIR)/1_synth.v
 endif
 
-ifeq ($(VARIANT),b0)
+ifeq ($(VARIANT),c0)
+# Revision C0 is placed anew on release 1.0's outline, so its floorplan takes that outline, and
+# the spare cells join after the scan stitch as in B0
+floorplan: synth
+	@$(STAGE) $(BUILD_DIR)/2_floorplan.odb \
+	  "VARIANT= $(OPENROAD) -python -exit flow/floorplan.py 2>&1 | tee $(BUILD_DIR)/2_floorplan.log && $(OPENROAD) -python -exit flow/scan_swap.py $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.odb 2>&1 | tee -a $(BUILD_DIR)/2_floorplan.log" \
+	  $(BUILD_DIR)/1_synth.odb flow/floorplan.py flow/outline.py flow/pdn.tcl flow/scan_swap.py
+
+global-place: floorplan
+	@STAGE=3_1_global_place STAGE_SETTINGS="PLACE_DENSITY" $(STAGE) $(BUILD_DIR)/3_1_stitched.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/3_1_global_place.log flow/global_place.tcl && $(OPENROAD) -python -exit flow/scan_stitch.py $(BUILD_DIR)/3_1_global_place.odb $(BUILD_DIR)/3_1_stitched.odb 2>&1 | tee $(BUILD_DIR)/3_1_scan_stitch.log" \
+	  $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/kit.tcl flow/scan_stitch.py $(SDC_FILES)
+	@$(STAGE) $(BUILD_DIR)/3_1_global_place.odb \
+	  "$(OPENROAD) -python -exit flow/spares.py $(BUILD_DIR)/3_1_stitched.odb $(BUILD_DIR)/3_1_global_place.odb 2>&1 | tee $(BUILD_DIR)/3_1_spares.log" \
+	  $(BUILD_DIR)/3_1_stitched.odb flow/spares.py
+else ifeq ($(VARIANT),b0)
 # Revision B0 takes release 1.0's floorplan and global placement, built in that build folder, and
 # adds the spare cells there, ahead of legalization and the clock tree.
 floorplan: synth
@@ -87,12 +103,13 @@ global-place: floorplan
 
 endif
 
-ifeq ($(VARIANT),b1)
-# Revision B1 is a metal-only ECO on B0's recovered database. Its RTL and bench are release 1.0's
-# with the patches of eco/ applied in a copy, whose synthesis is the reference for equivalence.
+ifneq ($(filter b1 c0,$(VARIANT)),)
+# Revisions B1 and C0 take release 1.0's RTL and bench with the patches of eco/ applied in a copy,
+# whose synthesis is the reference for equivalence. B1 is a metal-only ECO on B0's recovered
+# database, and C0 adds its own patches to B1's and is laid out anew.
 B0_BUILD_DIR ?= build/$(DESIGN)_b0
 SOURCE_DIR = $(BUILD_DIR)/source
-ECO_PATCHES = eco/b1_rtl.patch eco/b1_bench.patch
+ECO_PATCHES = eco/b1_rtl.patch eco/b1_bench.patch$(if $(filter c0,$(VARIANT)), eco/c0_rtl.patch eco/c0_bench.patch)
 
 .PHONY: source
 source:
@@ -105,6 +122,9 @@ synth: source
 	  "$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl && $(OPENROAD_RUN) -log $(BUILD_DIR)/1_synth_odb.log flow/synth_odb.tcl" \
 	  $(SOURCE_DIR)/files.f $(shell python3 flow/rtl_files.py $(SOURCE_DIR)/files.f) flow/synth.tcl flow/synth_odb.tcl flow/kit.tcl $(SDC_FILE)
 
+endif
+
+ifeq ($(VARIANT),b1)
 # the netlist change on spare cells, then the touched nets routed again in the whole database, new
 # wires on the layers below the straps' vias, with the held nets of eco/b1_released_nets.txt whose
 # wires blocked a new one
@@ -148,7 +168,7 @@ endif
 # The compact derivative's routed database missed hold at ff by 2.2 ps at one scan input, and B0's
 # by 2.8 ps at the same input, so an ECO on the routed database clocks the registers that miss the
 # margin earlier (run records 15 and 17).
-ifneq ($(filter compact b0,$(VARIANT)),)
+ifneq ($(filter compact b0 c0,$(VARIANT)),)
 ROUTED = 5_2_hold
 route-eco: route
 	@STAGE_SETTINGS="ECO_ROUTED_HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/5_2_hold.odb \

@@ -21,6 +21,8 @@ scan_enable = scan_enable.getNet()
 plain = re.compile(r"DFFHQNx[123]_ASAP7_75t_(R|L|SL)$")
 already_scan = re.compile(r"SDFH")
 asynchronous = re.compile(r"DFFASRHQNx\d_ASAP7_75t_")
+# the kit has no falling-edge scan flop, and the only falling-edge flop is a synchronizer's first stage
+falling = re.compile(r"DFFLQNx\d_ASAP7_75t_")
 sequential = re.compile(r"(DFF|SDF|DLL|DHL|ASYNC_)")
 
 swapped = collections.Counter()
@@ -30,6 +32,8 @@ for inst in list(block.getInsts()):
     match = plain.match(master)
     if match is None:
         if asynchronous.match(master):
+            left_out[master] += 1
+        elif falling.match(master):
             left_out[master] += 1
         elif already_scan.match(master):
             raise SystemExit(f"scan_swap: {source} already holds scan flops")
@@ -66,7 +70,8 @@ for inst in list(block.getInsts()):
 for change, count in sorted(swapped.items()):
     print(f"scan_swap: {count} {change}")
 for master, count in sorted(left_out.items()):
-    print(f"scan_swap: {count} {master} left out (asynchronous set and reset)")
+    reason = "falling edge" if falling.match(master) else "asynchronous set and reset"
+    print(f"scan_swap: {count} {master} left out ({reason})")
 print(f"scan_swap: {sum(swapped.values())} scan flops, scan_en drives {len(list(scan_enable.getITerms()))} pins")
 if not swapped:
     raise SystemExit("scan_swap: no flip-flop found")
