@@ -22,7 +22,7 @@ plain = re.compile(r"DFFHQNx[123]_ASAP7_75t_(R|L|SL)$")
 already_scan = re.compile(r"SDFH")
 asynchronous = re.compile(r"DFFASRHQNx\d_ASAP7_75t_")
 # the kit has no falling-edge scan flop, and the only falling-edge flop is a synchronizer's first stage
-falling = re.compile(r"DFFLQNx\d_ASAP7_75t_")
+falling = re.compile(r"DFFLQN?x\d_ASAP7_75t_")
 sequential = re.compile(r"(DFF|SDF|DLL|DHL|ASYNC_)")
 
 swapped = collections.Counter()

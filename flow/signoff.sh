@@ -1,7 +1,8 @@
 #!/bin/bash
 # the build to GDS, the leakage recovery and views, the sign-off runs and the project's own checks, each counted; the last line is the summary
 set -u
-# VARIANT=compact for the compact-outline derivative, b0 for revision B0, b1 for its metal-only ECO
+# VARIANT=compact for the compact-outline derivative, b0 for revision B0, b1 for its metal-only ECO,
+# c0 for the all-layer revision
 export VARIANT=${VARIANT:-}
 name=seg_channel${VARIANT:+_$VARIANT}
 build=${BUILD_DIR:-build/$name}
@@ -73,7 +74,12 @@ step recover make recover
 step views make views VIEW_SOURCE=7_recovered
 step signoff signoff run "signoff/$name.toml" -D build="$build" --out "$out" $flags
 step signoff_recovered signoff run "signoff/${name}_recovered.toml" -D build="$build" --out "$recovered_out" $flags
-step four_state tests/four_state.sh "build/four_state${VARIANT:+_$VARIANT}"
+# C0's RTL and bench are B1's patched copy with its own patches on top
+patches=()
+if [[ $VARIANT == c0 ]]; then
+  patches=(eco/b1_rtl.patch eco/b1_bench.patch eco/c0_rtl.patch eco/c0_bench.patch)
+fi
+step four_state tests/four_state.sh "build/four_state${VARIANT:+_$VARIANT}" "${patches[@]}"
 step scan_shift scan_shift "$build/6_final.v" frozen
 step scan_shift_recovered scan_shift "$build/7_recovered.v" recovered
 step vt_shares openroad -python -exit flow/vt_shares.py "$build/6_final.odb"
@@ -83,5 +89,8 @@ step utilization_recovered openroad -python -exit flow/check_floorplan.py "$buil
 step leakage_ss make leakage-ss LEAKAGE_ACTIVITY="$out/activity/activity.tcl"
 step integration_tables integration_tables
 step leakage_split python3 flow/leakage_split.py "$out/power/instances.tsv" "$recovered_out/power/instances.tsv"
+if [[ $VARIANT == c0 ]]; then
+  step reset_crossing python3 tests/reset_crossing.py "$build/7_recovered.v"
+fi
 
 summary

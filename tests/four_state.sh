@@ -23,7 +23,7 @@ for patch_file in "$@"; do
 done
 
 iverilog -g2012 -o "$out/sim" -s seg_channel_reset_x_tb \
-  $(sed "s|^rtl/|$out/rtl/|" rtl/files.f) sim/fakeram7_64x256.sv \
+  $(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$out") sim/fakeram7_64x256.sv \
   "$out/fakeram_256x64.v" "$out/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$out/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$out/tb/seg_channel_reset_x_tb.sv" > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; fail "compile"; }
 timeout 300 vvp -n "$out/sim" > "$out/run.log" 2>&1 || true
