@@ -99,7 +99,7 @@
 -    .clk (clk),
 -    .d   (req),
 -    .q   (req_sync)
-+  // emptied by the fabric reset; scan_en keeps the clear off while the chains shift
++  // emptied while the fabric reset is asserted, and never while the chains shift
 +  seg_sync_clear u_req_sync (
 +    .clk     (clk),
 +    .clear_n (req_clear_n | scan_en),
@@ -108,23 +108,25 @@
    );
  
    // access sequence
-@@ -177,12 +180,14 @@
-       access_error = 1'b1;
-   end
+@@ -108,14 +111,16 @@
  
--  // the decode is registered, so that the write strobes and clock-gate enables start at flops
-+  // the decode is registered, so that the write strobes and clock-gate enables start at flops.
-+  // The fabric reset's clear can land on the edge that starts an access and leave part of the
-+  // command unloaded; req_sync is then already low, so dropped turns the access into a no-op.
-   logic access_error_q;
+   assign idle = req_seen_low;
+ 
+-  // held buses copied at the edge that first sees req
++  // held buses, loaded at every edge between accesses and kept from the edge that starts one.
++  // start does not load them, so an access that the fabric reset's clear meets at its first edge
++  // still takes one whole command.
+   logic        cmd_write;
+   logic [15:0] cmd_addr;
+   logic [31:0] cmd_wdata;
+   logic        cmd_size_ok;
  
    always_ff @(posedge clk) begin
-     if (decode)
--      access_error_q <= access_error;
-+      access_error_q <= access_error | dropped;
-   end
- 
-   assign write_ok = execute & cmd_write & !access_error_q;
+-    if (start) begin
++    if (!decode & !execute & !waiting & !ack) begin
+       cmd_write <= req_write;
+       cmd_addr <= req_addr;
+       cmd_wdata <= req_wdata;
 --- a/rtl/seg_sync_clear.sv
 +++ b/rtl/seg_sync_clear.sv
 @@ -0,0 +1,23 @@
