@@ -1,22 +1,24 @@
 {
   "top": "seg_quad",
   "files": [
-    "build/seg_channel_b1/source/rtl/seg_sync.sv",
-    "build/seg_channel_b1/source/rtl/seg_reset_sync.sv",
-    "build/seg_channel_b1/source/rtl/seg_clock_gate.sv",
-    "build/seg_channel_b1/source/rtl/seg_sram_table.sv",
-    "build/seg_channel_b1/source/rtl/seg_sram_pattern.sv",
-    "build/seg_channel_b1/source/rtl/seg_ahb_slave.sv",
-    "build/seg_channel_b1/source/rtl/seg_regbank.sv",
-    "build/seg_channel_b1/source/rtl/seg_sequencer.sv",
-    "build/seg_channel_b1/source/rtl/seg_victim.sv",
-    "build/seg_channel_b1/source/rtl/seg_aggressor.sv",
-    "build/seg_channel_b1/source/rtl/seg_jitter.sv",
-    "build/seg_channel_b1/source/rtl/seg_xtalk_tables.sv",
-    "build/seg_channel_b1/source/rtl/seg_xtalk_sum.sv",
-    "build/seg_channel_b1/source/rtl/seg_lane.sv",
-    "build/seg_channel_b1/source/rtl/seg_lane_group.sv",
-    "build/seg_channel_b1/source/rtl/seg_channel.sv",
+    "build/seg_channel_c0/source/rtl/seg_sync.sv",
+    "build/seg_channel_c0/source/rtl/seg_sync_clear.sv",
+    "build/seg_channel_c0/source/rtl/seg_sync_fall.sv",
+    "build/seg_channel_c0/source/rtl/seg_reset_sync.sv",
+    "build/seg_channel_c0/source/rtl/seg_clock_gate.sv",
+    "build/seg_channel_c0/source/rtl/seg_sram_table.sv",
+    "build/seg_channel_c0/source/rtl/seg_sram_pattern.sv",
+    "build/seg_channel_c0/source/rtl/seg_ahb_slave.sv",
+    "build/seg_channel_c0/source/rtl/seg_regbank.sv",
+    "build/seg_channel_c0/source/rtl/seg_sequencer.sv",
+    "build/seg_channel_c0/source/rtl/seg_victim.sv",
+    "build/seg_channel_c0/source/rtl/seg_aggressor.sv",
+    "build/seg_channel_c0/source/rtl/seg_jitter.sv",
+    "build/seg_channel_c0/source/rtl/seg_xtalk_tables.sv",
+    "build/seg_channel_c0/source/rtl/seg_xtalk_sum.sv",
+    "build/seg_channel_c0/source/rtl/seg_lane.sv",
+    "build/seg_channel_c0/source/rtl/seg_lane_group.sv",
+    "build/seg_channel_c0/source/rtl/seg_channel.sv",
     "rtl/quad/seg_quad_lockup.sv",
     "rtl/quad/seg_quad_ahb.sv",
     "rtl/quad/seg_quad.sv"

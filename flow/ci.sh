@@ -19,11 +19,15 @@ step floorplan_compact make check-floorplan VARIANT=compact BUILD_DIR=build/seg_
 step flow_b0 make ci-flow VARIANT=b0 BUILD_DIR=build/seg_channel_b0 THREADS=8
 step early_b0 signoff run signoff/seg_channel_b0.toml --early build/seg_channel_b0/3_1_global_place.odb --out build/ci/early_b0
 step floorplan_b0 make check-floorplan VARIANT=b0 BUILD_DIR=build/seg_channel_b0
-# revision B1's patched RTL and bench, and the check that tells its reset crossing from B0's
-step source_b1 make source VARIANT=b1 BUILD_DIR=build/seg_channel_b1
-step bench_b1 signoff run signoff/seg_channel_b1.toml -D build=build/seg_channel_b1 --only design,bench --out build/ci/bench_b1
+# revision C0: its patched RTL and bench, its flow through global placement with the early sign-off,
+# and the reset-crossing check on its small cases
+step source_c0 make source VARIANT=c0 BUILD_DIR=build/seg_channel_c0
+step bench_c0 signoff run signoff/seg_channel_c0.toml -D build=build/seg_channel_c0 --only design,bench --out build/ci/bench_c0
+step flow_c0 make ci-flow VARIANT=c0 BUILD_DIR=build/seg_channel_c0 THREADS=8
+step early_c0 signoff run signoff/seg_channel_c0.toml -D build=build/seg_channel_c0 --early build/seg_channel_c0/3_1_global_place.odb --out build/ci/early_c0
+step floorplan_c0 make check-floorplan VARIANT=c0 BUILD_DIR=build/seg_channel_c0
 step reset_crossing_cases tests/reset_crossing_cases.sh
-# the four-channel top: its bench on B1's patched RTL, its floorplan through placement and its early sign-off
+# the four-channel top: its bench on C0's patched RTL, its floorplan through placement and its early sign-off
 step bench_quad signoff run signoff/seg_quad.toml --only design,bench,coverage,mutants --out build/ci/bench_quad
 step flow_quad make ci-flow VARIANT=quad BUILD_DIR=build/seg_quad THREADS=8
 step early_quad signoff run signoff/seg_quad.toml --early build/seg_quad/3_place.odb --out build/ci/early_quad

@@ -195,9 +195,9 @@ VIEW_RUN = VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD_RUN)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 STA ?= sta
 
-# B1's abstract opens its M9 supply straps to the chip's grid (run record 24); earlier releases keep theirs
-ABSTRACT_SUPPLY = $(if $(filter b1,$(VARIANT)), && $(PYTHON_EXE) flow/abstract_supply.py $(VIEW_DIR)/$(DESIGN).lef)
-ABSTRACT_SUPPLY_SCRIPT = $(if $(filter b1,$(VARIANT)), flow/abstract_supply.py)
+# the abstracts of B1 and C0 open their M9 supply straps to the chip's grid (run record 24); earlier releases keep theirs
+ABSTRACT_SUPPLY = $(if $(filter b1 c0,$(VARIANT)), && $(PYTHON_EXE) flow/abstract_supply.py $(VIEW_DIR)/$(DESIGN).lef)
+ABSTRACT_SUPPLY_SCRIPT = $(if $(filter b1 c0,$(VARIANT)), flow/abstract_supply.py)
 
 views: $(if $(filter 7_recovered,$(VIEW_SOURCE)),recover,final)
 	@mkdir -p $(VIEW_DIR)

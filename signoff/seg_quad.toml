@@ -2,10 +2,10 @@ include = ["signoff/seg_quad.limits.toml", "signoff/seg_quad.power.toml"]
 design = "designs/seg_quad.json"
 patience = 4
 
-# the top's build folder and the revision-B1 build whose views it reads
+# the top's build folder and the revision-C0 build whose views it reads
 [vars]
 build = "build/seg_quad"
-block = "build/seg_channel_b1"
+block = "build/seg_channel_c0"
 
 [files]
 synth = "$build/1_synth.v"
@@ -22,17 +22,17 @@ sdc = ["constraints/seg_quad.shift.sdc"]
 
 [[macro]]
 name = "seg_channel"
-lef = "views/seg_channel_b1/seg_channel.lef"
+lef = "views/seg_channel_c0/seg_channel.lef"
 gds = "$block/views/seg_channel.gds"
-lib = { slow = "views/seg_channel_b1/seg_channel_ss.lib", typical = "views/seg_channel_b1/seg_channel_tt.lib", fast = "views/seg_channel_b1/seg_channel_ff.lib" }
+lib = { slow = "views/seg_channel_c0/seg_channel_ss.lib", typical = "views/seg_channel_c0/seg_channel_tt.lib", fast = "views/seg_channel_c0/seg_channel_ff.lib" }
 
 # the committed views of the block equal those of its build
 [[rebuilt]]
-committed = "views/seg_channel_b1/seg_channel.lef"
+committed = "views/seg_channel_c0/seg_channel.lef"
 built = "$block/views/seg_channel.lef"
 
 [[rebuilt]]
-committed = "views/seg_channel_b1/seg_channel_*.lib"
+committed = "views/seg_channel_c0/seg_channel_*.lib"
 built = "$block/views/seg_channel_*.lib"
 
 [[macro]]

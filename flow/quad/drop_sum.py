@@ -8,7 +8,7 @@ import tomllib
 parser = argparse.ArgumentParser(description="static drop of the top and of the block, summed per rail")
 parser.add_argument("top", nargs="?", default="build/signoff/seg_quad",
                     help="the top's sign-off folder or its report.json")
-parser.add_argument("block", nargs="?", default="build/signoff/seg_channel_b1",
+parser.add_argument("block", nargs="?", default="build/signoff/seg_channel_c0_recovered",
                     help="the block's sign-off folder or report.json, or a generated rst with its static drop table")
 parser.add_argument("--limits", default="signoff/seg_quad.limits.toml", help="the top's limits, for ir_drop_pct")
 arguments = parser.parse_args()

@@ -4,7 +4,7 @@ set out [expr {$orient eq "R0" ? "build/notch/$form" : "build/notch/${form}_$ori
 file mkdir $out
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit_tech $platform/lef/asap7_tech_1x_201209.lef
-set block_lef build/seg_channel_b1/views/seg_channel.lef
+set block_lef build/seg_channel_c0/views/seg_channel.lef
 set dac_lef build/notch/dac/seg_dac_retime.lef
 
 proc write_file {path text} {
@@ -67,7 +67,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $block_lef
 read_lef $dac_lef
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-read_liberty build/seg_channel_b1/views/seg_channel_ss.lib
+read_liberty build/seg_channel_c0/views/seg_channel_ss.lib
 read_liberty build/notch/dac/seg_dac_retime_ss.lib
 read_verilog tests/cases/notch/notch_case.v
 link_design notch_case

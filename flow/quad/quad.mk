@@ -1,12 +1,12 @@
-# the four-channel integration trial, built from revision B1's hand-off views
+# the four-channel integration trial, built from revision C0's hand-off views
 DESIGN = seg_quad
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/seg_quad
-BLOCK_BUILD_DIR ?= build/seg_channel_b1
+BLOCK_BUILD_DIR ?= build/seg_channel_c0
 # the block's committed hand-off views, and its layout from its build
-BLOCK_VIEWS = views/seg_channel_b1
+BLOCK_VIEWS = views/seg_channel_c0
 BLOCK_GDS = $(BLOCK_BUILD_DIR)/views/seg_channel.gds
 BLOCK_BUILD_VIEWS = $(BLOCK_BUILD_DIR)/views
 DAC_VIEWS = $(BUILD_DIR)/dac
@@ -43,11 +43,11 @@ TIMING_VIEW_FILES = $(filter %.lib,$(BLOCK_VIEW_FILES) $(DAC_VIEW_FILES))
 
 .PHONY: block-views dac-views synth floorplan power-sources place cts route route-eco final ci-flow signoff
 
-# revision B1 whole, then its views, with none of the top's settings in its environment
+# revision C0 whole and recovered, then its views, with none of the top's settings in its environment
 BLOCK_ENV = env -u DESIGN -u BUILD_DIR -u SDC_FILE -u FLOW_SDC -u VT_LIST -u MACROS -u DONT_USE_CELLS \
   -u PLACE_DENSITY -u SETUP_MARGIN -u HOLD_MARGIN -u ROUTE_ADJUSTMENT -u ROUTE_ITERATIONS
 block-views:
-	@$(BLOCK_ENV) $(MAKE) --no-print-directory views VARIANT=b1 BUILD_DIR=$(BLOCK_BUILD_DIR)
+	@$(BLOCK_ENV) $(MAKE) --no-print-directory views VARIANT=c0 VIEW_SOURCE=7_recovered BUILD_DIR=$(BLOCK_BUILD_DIR)
 
 dac-views:
 	@$(STAGE) $(DAC_VIEWS)/seg_dac_retime.lef "python3 flow/quad/dac_views.py $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)" \
