@@ -9,8 +9,12 @@ to R11 come from the first round. S1 to S4 come from a second round on the
 same plan, and each of them held for the plan as it was. T1 and T2 were
 found by reading the RTL of release 1.0 after its release, and revision B1
 fixes them by a metal-only change, together with the new ``ID`` version
-(T3). Release 1.0 and B0 keep them. Q1 to Q5 come from the review of the
-four-channel integration trial's plan, before its top was built.
+(T3). Release 1.0 and B0 keep them. T4 was found in B1 after release
+1.4. Its fix needs flops with an asynchronous clear, which no spare cell
+provides, so revision C0 is laid out anew with it, and every earlier
+revision keeps it. C0 keeps the fixes of S1, T1 and T2. Q1 to Q5 come from
+the review of the four-channel integration trial's plan, before its top was
+built.
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +132,16 @@ four-channel integration trial's plan, before its top was built.
      - The sample domain copies the held buses when it first sees ``req``.
        After a fabric reset the first request waits four ``clk_fab`` edges
        and for ``ack`` low. That wait fails when ``clk_smp`` stops before the
-       abandoned access raises ``ack``, so B1's request also waits for
-       ``idle``, the sample domain's report that it has seen ``req`` low.
+       abandoned access raises ``ack``, so from release 1.4 B1's request
+       also waits for ``idle``, the sample domain's report that it has seen
+       ``req`` low, and so does C0's. A request that had started no access
+       is T4.
      - bench run ``fabric_reset``: register and table reads abandoned at
        seven delays, each followed by a transfer at the release edge. B1's
        bench run ``abandoned_access``: a read, a write and an arm abandoned
        with ``clk_smp`` stopped 0 to 8 (arm 0 to 18) edges after ``req``
-       rises, which passes on B1's RTL and netlists (run record 25)
+       rises, which passes on B1's RTL and netlists (run record 25) and on
+       C0's RTL
    * - S2
      - With ``D`` of 2.5 samples, the delay of the edge between UI 9 and 10
        was looked up with bits 11, 10 and 9, so the entry of one edge
@@ -171,13 +178,15 @@ four-channel integration trial's plan, before its top was built.
        ``ahb_hrdata`` alone (OKAY with zero data). 18 of the 32 mixes of the
        five flops are wrong.
      - serious
-     - B1: ``smp_held`` is registered once in ``clk_fab`` (``smp_held_q``),
-       and ``held = smp_held & smp_held_q`` enters the two response terms.
+     - B1 and C0: ``smp_held`` is registered once in ``clk_fab``
+       (``smp_held_q``), and ``held = smp_held & smp_held_q`` enters the two
+       response terms.
        ``raise`` keeps ``smp_held``, since only ``req`` samples it and a
        ``req`` raised after the assertion could reach a sample domain that
        has already left a short reset.
      - ``tests/reset_crossing.py``: fails on the netlists of release 1.0 and
-       B0 and passes on B1's (run records 18 and 21)
+       B0 and passes on B1's (run records 18 and 21) and on C0's synthesized
+       netlist
    * - T2
      - The fabric synchronizer took the port ``smp_rst_n``, so with the
        reset released while ``clk_smp`` is stopped, the next transfer raised
@@ -185,22 +194,46 @@ four-channel integration trial's plan, before its top was built.
        that domain takes ``req`` for an access cut by the reset and waits for
        it to fall, so ``ahb_hreadyout`` stays low until the next reset.
      - serious
-     - B1: the fabric synchronizer takes the sample domain's synchronized
-       reset (``rst_n``), so transfers get ERROR until that domain has left
-       reset, with or without ``clk_smp``. A transfer cut by the reset, with
-       ``clk_smp`` stopped from the edge that leaves reset, still hung, so
-       ``req`` also waits for ``idle``.
+     - B1 and C0: the fabric synchronizer takes the sample domain's
+       synchronized reset (``rst_n``), so transfers get ERROR until that
+       domain has left reset, with or without ``clk_smp``. A transfer cut by
+       the reset, with ``clk_smp`` stopped from the edge that leaves reset,
+       still hung, so from release 1.4 ``req`` also waits for ``idle``.
      - bench run ``smp_clock_stopped`` of B1's patched bench: hangs on
        the RTL of release 1.0 and B0 (run record 18). B1's bench run
        ``abandoned_access``: reads cut by a 9 ns and a 0.4 ns sample reset
        with ``clk_smp`` stopped 0 to 6 and 0 to 15 edges after the domain
-       leaves reset. Both pass on B1's RTL and netlists (run record 25)
+       leaves reset. Both pass on B1's RTL and netlists (run record 25) and
+       on C0's RTL
    * - T3
      - Software cannot tell B1 from B0, since ``ID`` is unchanged.
      - minor
-     - B1: the version field of ``ID`` is 2 (0x53454722).
+     - B1: the version field of ``ID`` is 2 (0x53454722). C0's is 3
+       (0x53454732), so software can tell C0 from every B1.
      - every run of B1's patched bench reads ``ID`` at bring-up and fails on
-       0x53454712 (run records 18 and 21)
+       0x53454712 (run records 18 and 21). C0's bench expects 0x53454732
+   * - T4
+     - A fabric reset drops a write of 0x0000089A to ``JITTER`` after one
+       ``clk_smp`` edge has taken its ``req`` into ``u_req_sync``, and
+       ``clk_smp`` stops. ``idle`` is still set, so nothing holds back the
+       request of an arm in RUNNING accepted after the release. ``clk_smp``
+       runs again just after the edge that accepts the arm, and the held
+       request starts an access with the arm's address and the dropped
+       data: a write of 0 to ``ENABLE`` without ``ack``. The channel stops,
+       and ``STATUS`` reads ARMED after the arm.
+     - serious
+     - C0: ``u_req_sync`` is a ``seg_sync_clear`` whose flops the slave's
+       ``settle[0]`` clears while the fabric reset is asserted, so no
+       dropped request stays in it. The held command registers load at every
+       ``clk_smp`` edge between accesses and hold from the edge that starts
+       one, so an access started as the clear lands takes one whole
+       command.
+     - C0's bench run ``abandoned_access``: writes dropped with ``req`` in
+       one or both flops, an arm at the release edge or eight edges later,
+       and ``clk_smp`` restarted from 2.2 ns before to 5.8 ns after the
+       arm's accepting edge. It fails on B1's RTL and passes, with the
+       other eleven runs, on C0's RTL. ``tests/reset_crossing.py`` on C0's
+       synthesized netlist
    * - Q1
      - Lockup latches only where the receiving flop is earlier: on chain 5's
        hop from ``u_ch0`` into ``u_ch1`` at FF in ``shift``, the receiving

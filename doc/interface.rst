@@ -120,9 +120,9 @@ writes. Every write is idempotent.
    * - 0x0000
      - ``ID``
      - RO
-     - [31:8] 0x534547, [7:4] version (1 in release 1.0 and B0, 2 in B1),
-       [3:0] ``PDJ_HISTORY``
-     - 0x53454712 in release 1.0 and B0, 0x53454722 in B1
+     - [31:8] 0x534547, [7:4] version (1 in release 1.0 and B0, 2 in B1,
+       3 in C0), [3:0] ``PDJ_HISTORY``
+     - 0x53454732 in C0, 0x53454722 in B1, 0x53454712 in release 1.0 and B0
      -
    * - 0x0004
      - ``CTRL``
@@ -258,10 +258,11 @@ takes six ``clk_fab`` cycles, an SRAM read six or seven, an arm write from
 STOPPED seven to nine, and an ERROR from the sample domain seven. A transfer
 accepted at the edge that ends the previous transfer, or at the next edge,
 can take one cycle more, because its request waits until the previous
-``ack`` has been seen low, and in B1 until the sample domain has seen
-``req`` low (at the same ``clk_smp`` edge, or after a transfer cut by a
-sample reset). In a sample reset's ERROR window the first ERROR
-cycle is registered at the first ``clk_fab`` edge after the address phase.
+``ack`` has been seen low, and in C0 and B1 of release 1.4 until the sample
+domain has seen ``req`` low (at the same ``clk_smp`` edge, or after a
+transfer cut by a sample reset). In a sample reset's ERROR window the first
+ERROR cycle is registered at the first ``clk_fab`` edge after the address
+phase.
 Outside its data phases the slave holds ``ahb_hreadyout`` high and
 ``ahb_hresp`` low.
 
@@ -313,31 +314,30 @@ Outcomes where requests meet
    * - Sample reset during a transfer
      - The transfer ends with ERROR, and may already have been performed (an
        SRAM commit just before the reset is kept). The access is never
-       repeated after the release. In release 1.0 and B0 a transfer accepted
-       up to the first ``clk_fab`` edge after ``smp_rst_n`` rises ends with
-       ERROR. In B1 a response registered at the first ``clk_fab`` edge after
-       the fall is not affected, and a transfer accepted up to the first
-       ``clk_fab`` edge after the sample domain leaves reset ends with ERROR.
+       repeated after the release. In B1 and C0 a response registered at the
+       first ``clk_fab`` edge after the fall is not affected, and a transfer
+       accepted up to the first ``clk_fab`` edge after the sample domain
+       leaves reset ends with ERROR. In release 1.0 and B0 a transfer
+       accepted up to the first ``clk_fab`` edge after ``smp_rst_n`` rises
+       ends with ERROR.
    * - Transfer while ``clk_smp`` is stopped
-     - Waits until ``clk_smp`` runs. In B1 it is then served, also after a
-       reset of either domain that met a transfer, and transfers get ERROR
-       while the sample domain is held in reset. In release 1.0 and B0 the
-       first transfer after a sample reset released while ``clk_smp`` is
-       stopped gets no response until the next sample or fabric reset. The
-       first transfer after a fabric reset that dropped an access which the
-       sample domain had taken, or after a sample reset that cut a transfer,
-       can be answered OKAY by the abandoned access (the wrong read data, or
-       a lost write) or get no response, when ``clk_smp`` stops before the
-       sample domain has seen ``req`` low (:doc:`spec`, Revisions).
+     - Waits until ``clk_smp`` runs, and is then served, also after a reset
+       of either domain that met a transfer. Transfers get ERROR while the
+       sample domain is held in reset. Every revision before C0 can serve
+       such a transfer wrongly or not at all (:doc:`spec`, Revisions, Faults
+       of earlier revisions).
    * - Sample reset during a staged SRAM write
      - staged slices are cleared; a later commit writes zeros below the
        committed slice
    * - Fabric reset during a transfer
-     - The transfer is dropped without a response, and an access that the
-       sample domain had started completes there. The first transfer after
-       the release is served. Its request waits until four ``clk_fab`` edges
-       after the release and until ``ack`` is seen low, and in B1 until the
-       sample domain has seen ``req`` low, with ``clk_smp`` stopped too.
+     - The transfer is dropped without a response. An access that the
+       sample domain had started completes there without ``ack``. In C0 a
+       request that had started no access is discarded, with ``clk_smp``
+       stopped too, so no access is performed with parts of two transfers.
+       The first transfer after the release is served. Its request waits
+       until four ``clk_fab`` edges after the release and until ``ack`` is
+       seen low, and in C0 and B1 of release 1.4 until the sample domain has
+       seen ``req`` low, with ``clk_smp`` stopped too.
    * - ``scan_en`` high, or sample reset asserted
      - no SRAM write
 
@@ -358,7 +358,7 @@ Reset values and windows
      - every response registered from the first ``clk_fab`` edge after
        ``smp_rst_n`` falls is ERROR; a transfer accepted at the first edge
        after it rises gets ERROR, one accepted at the second edge is served
-   * - ERROR window of the slave, B1
+   * - ERROR window of the slave, B1 and C0
      - a response registered at the first ``clk_fab`` edge after
        ``smp_rst_n`` falls is not affected; every response registered from
        the second edge is ERROR, or from the third when the fall meets the
@@ -367,8 +367,9 @@ Reset values and windows
        reset gets ERROR, one accepted at the second edge is served
    * - ``ahb_hresetn`` sampled low
      - from that ``clk_fab`` edge: ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0,
-       nothing accepted
+       nothing accepted, and in C0 the sample domain's request synchronizer
+       cleared until the edge that samples the release
    * - ``ahb_hresetn`` sampled high again
      - a transfer at that edge is accepted; its request waits four
-       ``clk_fab`` edges, and in B1 until the sample domain has seen ``req``
-       low
+       ``clk_fab`` edges, and in C0 and B1 of release 1.4 until the sample
+       domain has seen ``req`` low

@@ -44,16 +44,20 @@ No clock is divided or generated inside the block.
 ``smp_rst_n`` is asynchronous and active low. It enters a reset synchronizer
 in the sample domain (asynchronous assertion, release on the second
 ``clk_smp`` edge after the port rises), whose output is the synchronous
-reset of every other sample-domain flop. The same port also enters a second
-reset synchronizer in the fabric domain, so that the slave knows that the
-sample domain is held. ``ahb_hresetn`` is the bus's HRESETn. The chip's reset
-controller releases it synchronously to ``clk_fab``, and it is used directly
-as the fabric domain's synchronous reset.
+reset of every other sample-domain flop. A second reset synchronizer in the
+fabric domain takes that output (in release 1.0 and B0 the port itself), so
+that the slave knows that the sample domain is held. ``ahb_hresetn`` is the
+bus's HRESETn. The chip's reset controller releases it synchronously to
+``clk_fab``, and it is used directly as the fabric domain's synchronous
+reset.
 
 Pipeline data registers carry no reset. The output register, the marker
 flop, the channel state, the handshake flops and the gated configuration
-banks have a synchronous reset. Each clock gate opens while its domain is in
-reset, so that the banks behind it take their reset values.
+banks have a synchronous reset. In C0 the two flops of the request
+synchronizer are also cleared asynchronously while the fabric reset is
+asserted (Revisions, The request after a reset). Each clock gate opens
+while its domain is in reset, so that the banks behind it take their reset
+values.
 
 Number formats
 --------------
@@ -301,10 +305,12 @@ sample domain synchronizes ``req``, copies the held buses into its own flops
 at the edge that first sees ``req`` high, performs the access, and raises
 ``ack`` with the read data held in ``clk_smp`` flops. The slave returns the
 data and OKAY or ERROR when its synchronized ``ack`` arrives, and lowers
-``req``. The sample domain lowers ``ack`` when it sees ``req`` low. The only
+``req``. The sample domain lowers ``ack`` when it sees ``req`` low. The
 crossings are ``req``, ``ack``, the sample reset (synchronized into
 ``clk_fab``), and the held buses in both directions, which are qualified by
-the synchronized handshake.
+the synchronized handshake. C0 and B1 of release 1.4 add ``idle`` from the
+sample domain, and C0 the fabric reset's clear of the request synchronizer
+(Revisions, Crossings and scan in B1 and C0).
 
 The tables and the pattern SRAM are written 32 bits at a time through a
 256-bit staging register, and the write to the last slice of a word commits
@@ -316,26 +322,35 @@ reset is asserted.
 Resets of one domain alone
 --------------------------
 
+This section gives the behaviour of revision C0. Where earlier revisions
+differ is given under Revisions.
+
 A sample reset (``smp_rst_n`` low) stops the channel. At the first
 ``clk_smp`` edge with the internal reset asserted, ``dac_data`` becomes 0,
 ``dac_marker`` low, the channel STOPPED, ``ack`` low, and every gated
 register takes its reset value. SRAM contents are kept. The fabric-domain
-copy of the reset asserts at once, so a pending transfer ends with ERROR and
-every transfer gets ERROR until the second ``clk_fab`` edge after
-``smp_rst_n`` rises. This is the behaviour of release 1.0 and revision B0.
-Revision B1 changes the start and end of this window (Revisions). After the release the sample domain ignores ``req``
-until it has seen it low, so an access that was cut by the reset is never
-repeated.
+copy of the reset (``smp_held``) asserts at once and reaches the slave's
+responses through one ``clk_fab`` flop, so a response registered at the
+first ``clk_fab`` edge after the fall is not affected and a pending transfer
+otherwise ends with ERROR. ``smp_held`` is released from the sample domain's
+own synchronized reset, so every transfer gets ERROR until that domain has
+left reset, also while ``clk_smp`` is stopped. :doc:`interface` gives the
+window in ``clk_fab`` edges under Reset values and windows. After the
+release the sample domain ignores ``req`` until it has seen it low, so an
+access that was cut by the reset is never repeated.
 
 A fabric reset (``ahb_hresetn`` low) stops only the slave. From the first
 ``clk_fab`` edge with it low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low,
-``req`` low, and no transfer is accepted. The sample domain keeps running and
-finishes an access that it had started. A transfer in the first cycle after
-the release is accepted, and its request waits until four ``clk_fab`` edges
-after the release and until the synchronized ``ack`` is low, so that the
-acknowledge of an abandoned access can never answer it. In B1 the request
-also waits until the sample domain has seen ``req`` low, which holds this
-rule while ``clk_smp`` is stopped (Revisions, The request after a reset).
+``req`` low, and no transfer is accepted. Until the edge that samples the
+release, the slave also holds the sample domain's request synchronizer
+cleared. The sample domain keeps running and finishes an access that it had
+started, without ``ack``, and a request that had started no access is
+discarded. A transfer in the first cycle after the release is accepted. Its
+request waits until four ``clk_fab`` edges after the release, until the
+synchronized ``ack`` is low and until the sample domain has seen ``req``
+low, so that neither an abandoned access nor a discarded request can meet
+it, also while ``clk_smp`` is stopped (Revisions, The request after a
+reset).
 
 Clock gating
 ------------
@@ -351,22 +366,31 @@ Scan
 Full scan uses 32 chains within 5% of each other in length, loaded and
 unloaded at once through ``scan_in[31:0]`` and ``scan_out[31:0]`` on the
 south edge. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The
-8,817 scan flops of the signed-off netlists make 17 chains of 276 flops and
-15 of 275 (:doc:`integration`, Scan). Scan flops are
-``SDFHx1``, whose output is inverted, so a chain of odd length returns its
-input inverted. The chains are stitched by placement, and the stitch writes
-the order of every chain, which the tester needs. The 92 ``clk_fab`` flops
-open one chain and are followed by a lockup latch (``DLLx1``, transparent
-while the launching clock is low) where that chain passes to the
-``clk_smp`` tree. A synchronizer's first stage is always followed in its
-chain by its second stage. The flops of the
-two reset synchronizers are the only flops of the netlist left out of the
-chains. The spare flops of revision B0 and the three that revision B1
-takes from them (``smp_held_q``, ``idle_meta`` and ``idle_seen``) are
-added after the stitch and are not in any chain. The scan
-ports stand in the RTL, with ``scan_out`` tied low, and are rewired by scan
-insertion. ``smp_rst_n`` is held low while ``scan_en`` falls, so that the
-end of shift writes no SRAM. The shift leaves ``req`` and the slave's flops
+8,817 scan flops of release 1.0's netlist, which B0 and B1 keep, make 17
+chains of 276 flops and 15 of 275 (:doc:`integration`, Scan). C0's netlist
+is stitched anew, and its chains are given with its hand-off
+(:doc:`integration`, Revision C0). Scan flops are ``SDFHx1``, whose output
+is inverted, so a chain of odd length returns its input inverted. The chains are stitched by placement, and the stitch writes
+the order of every chain, which the tester needs. The ``clk_fab`` flops (92
+in release 1.0) open one chain and are followed by a lockup latch
+(``DLLx1``, transparent while the launching clock is low) where that chain
+passes to the ``clk_smp`` tree. Where both stages of a synchronizer are in a
+chain, the first is always followed by the second.
+
+Scan insertion swaps only the rising-edge flops without a clear or preset
+(``DFFHQNx1`` to ``DFFHQNx3``) for scan flops, and leaves the others out of
+the chains. In release 1.0, B0 and B1 these are the four flops of the two
+reset synchronizers. C0 adds the two flops of the request synchronizer,
+which have an asynchronous clear, and the first flop of ``idle``'s
+synchronizer, which takes the falling edge and is mapped to ``DFFLQx4``.
+The spare flops of B0 and C0 are added after the stitch and are in no
+chain, and so are the three that B1 takes from them (``smp_held_q``,
+``idle_meta`` and ``idle_seen``). In C0 ``smp_held_q`` and ``idle_seen``
+are synthesized flops and are scanned.
+
+The scan ports stand in the RTL, with ``scan_out`` tied low, and are
+rewired by scan insertion. ``smp_rst_n`` is held low while ``scan_en``
+falls, so that the end of shift writes no SRAM. The shift leaves ``req`` and the slave's flops
 at shifted values, as at power-up. After a shift, ``ahb_hresetn`` is sampled
 low before ``smp_rst_n`` rises, as at power-up.
 
@@ -413,9 +437,20 @@ the RTL and on both netlists, and draws its mutants from the RTL.
    * - ``fabric_reset``
      - fabric resets in mid-traffic and transfers right after the release
    * - ``smp_clock_stopped``
-     - revision B1 only: sample resets pulsed and released while ``clk_smp``
-       is stopped, with transfers at the first three ``clk_fab`` edges after
-       each release, then ``clk_smp`` restarted and every register read
+     - revisions B1 and C0: sample resets pulsed and released while
+       ``clk_smp`` is stopped, with transfers at the first three ``clk_fab``
+       edges after each release, then ``clk_smp`` restarted and every
+       register read
+   * - ``abandoned_access``
+     - revisions B1 and C0: a read, a write and an arm dropped by a fabric
+       reset, and reads cut by a 9 ns and a 0.4 ns sample reset, with
+       ``clk_smp`` stopped a swept number of edges later. In C0 also a write
+       of 0x0000089A to ``JITTER`` dropped with its ``req`` in one or both
+       flops of the request synchronizer and ``clk_smp`` stopped, then an arm
+       in RUNNING accepted at the release edge or eight edges later, with
+       the first ``clk_smp`` edge from 2.2 ns before to 5.8 ns after the
+       edge that accepts the arm in steps of 0.5 ns. ``STATUS`` must read
+       RUNNING, ``CTRL`` 1 and ``JITTER`` 0 or 0x89A after each case
 
 Writes while running
 ~~~~~~~~~~~~~~~~~~~~
@@ -467,11 +502,12 @@ Reset crossing of the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/reset_crossing.py`` reads a gate-level netlist and the cells'
-functions from the kit's Liberty. Every flop whose clear or preset is on a
-live net is the last stage of a reset synchronizer, and its output asserts
-asynchronously. The check follows that output through the logic to flop,
-latch, clock-gate and SRAM inputs, and counts an input as reached where the
-signal can change it with the other inputs free. A reached flop is reset
+functions from the kit's Liberty. The output of every flop whose clear or
+preset is on a live net asserts asynchronously. These flops are those of
+the reset synchronizers and, in C0, the two of the request synchronizer.
+The check follows that output through the logic to flop, latch, clock-gate
+and SRAM inputs, and counts an input as reached where the signal can change
+it with the other inputs free. A reached flop is reset
 use where the asserted signal forces its D to a constant in a three-valued
 simulation of its cone, and data use otherwise.
 
@@ -480,11 +516,16 @@ samples it. Where it has more, the check holds the output of a flop that
 samples the signal through buffers and inverters alone at its value before
 the assertion and counts again. The signal passes when at most one flop of
 data use is left, since the held copy changes only later edges, by which
-time the signal has settled. The sample domain's ``rst`` is reset use at about 1,000 flops, clock
-gates and SRAM write enables. ``smp_held`` of release 1.0 and B0 is data use
-at ``pending``, ``req``, ``ahb_hreadyout`` and ``ahb_hresp``, so the check
-fails there. In B1, ``smp_held_q`` samples it, ``held`` is then constant,
-and only ``raise`` into ``req`` is left, so the check passes.
+time the signal has settled. The sample domain's ``rst`` is reset use at
+about 1,000 flops, clock gates and SRAM write enables. ``smp_held`` of
+release 1.0 and B0 is data use at ``pending``, ``req``, ``ahb_hreadyout``
+and ``ahb_hresp``, so the check fails there. In B1 and C0, ``smp_held_q``
+samples it, ``held`` is then constant, and only ``raise`` into ``req`` is
+left, so the check passes. The cleared output of C0's request synchronizer
+forces ``decode`` and ``ack`` to 0, and its one flop of data use is
+``req_seen_low``, so it passes too. It would fail if ``start`` loaded the
+held command registers, since they would then be data use (Revisions, The
+request after a reset).
 ``tests/reset_crossing_cases.sh`` runs it on small netlists in
 ``tests/cases/reset_crossing`` with known verdicts.
 
@@ -690,14 +731,14 @@ top of the arm and the channel went back to 30 um.
 Spare cells
 ~~~~~~~~~~~
 
-Revision B0 carries spare cells so that a fix after tape-out can be made in
-metal alone. They are placed in clusters on a regular grid over the core of
-the L. The grid divides the core into columns and rows of about 18 um
+Revisions B0 and C0 carry spare cells so that a fix after tape-out can be
+made in metal alone. They are placed in clusters on a regular grid over the
+core of the L. The grid divides the core into columns and rows of about 18 um
 (17.75 by 17.39 um for release 1.0's outline), with one cluster at the centre
 of each cell of the grid. A grid point in the notch or within 2 um of an
 SRAM is left out, which leaves 61 clusters. Every register lies within 30 um
 (Manhattan) of a cluster, and the floorplan check holds the grid, the mix and
-that distance on every database of B0 and B1.
+that distance on every database of B0, B1 and C0.
 
 .. list-table::
    :header-rows: 1
@@ -727,9 +768,10 @@ spare loads a clock tree, and each output sits at a known level. All spares
 are RVT, the flavour of least leakage. They are named
 ``spare_rROW_cCOLUMN_KIND_INDEX`` and their tie nets ``spare_rROW_cCOLUMN_lo``.
 
-The spares are added to release 1.0's global placement after the scan
-stitch, so they are in no scan chain, and are legalized with the other cells
-before the clock tree. The gates and tie cells are marked do-not-touch, so no
+The spares of B0 are added to release 1.0's global placement, and those of
+C0 to C0's own, after the scan stitch, so they are in no scan chain, and are
+legalized with the other cells before the clock tree. The gates and tie
+cells are marked do-not-touch, so no
 repair resizes, buffers or removes them. The flops are left free, because the
 clock tree builder stops on a do-not-touch flop, and nothing drives from them
 for repair to change. Their supply pins are connected when they are added,
@@ -859,35 +901,93 @@ same units. Run records 12 and 13 list the paths.
 Revisions
 ---------
 
-Release 1.0 is the signed-off design. Revision B0 builds the same RTL and
-adds spare cells to the layout, so it behaves as release 1.0 at all ports.
-Revision B1 is a metal-only change of B0 made from those spare cells. It
-corrects two faults in the way the slave answers during a sample reset and
-one in the handshake after a reset with ``clk_smp`` stopped, and sets the
-version field of ``ID`` to 2. The RTL of B1 is the frozen RTL with
-``eco/b1_rtl.patch`` applied to a copy, and its bench adds
-``eco/b1_bench.patch``. ``VARIANT=b0`` and ``VARIANT=b1`` select the
-revisions in every make target.
+Release 1.0 is the signed-off design, and release 1.1 adds the compact
+derivative of the same netlist. A letter names a revision laid out on every
+layer and a digit a metal-only change of it. Revision B0 builds the RTL of
+release 1.0 and adds spare cells to the layout, so it behaves as release 1.0
+at all ports. Revision B1 is a metal-only change of B0 made from those spare
+cells. It corrects two faults in the way the slave answers during a sample
+reset and sets the version field of ``ID`` to 2. From release 1.4 it also
+raises the next ``req`` only once the sample domain has seen the last one
+low. Revision C0 corrects one more fault of the handshake after a reset.
+Its fix needs flops with an asynchronous clear, and B0's spares hold only
+``DFFHQNx1`` and gates, so C0 is laid out anew. Its version field is 3.
+
+The RTL of B1 is the frozen RTL with ``eco/b1_rtl.patch`` applied to a
+copy, and its bench adds ``eco/b1_bench.patch``. C0 applies
+``eco/c0_rtl.patch`` and ``eco/c0_bench.patch`` after them in the same copy.
+C0 is placed and routed on release 1.0's outline, ports and pins, with spare
+cells as in B0, and goes through the hold ECO on the routed database and
+leakage recovery. Its recovered database is the one handed over. The
+sign-off configuration of its routed database holds its ports, pins, pin
+order and outline to those of B0's recovered database, which B1 keeps, so a
+chip built on B1's views can take C0's in their place. ``VARIANT=b0`` and
+``VARIANT=c0`` select these revisions in the make targets. B1's metal-only
+ECO (``eco/metal.py``, ``eco/metal_route.py``, ``eco/metal_compare.py``,
+``eco/b1_released_nets.txt`` and ``signoff/seg_channel_b1.toml``) stays in
+the tree but is no longer built or run in CI. It builds with ``VARIANT=b1``
+at commit 3b25a61 (release 1.4).
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Layout
-     - Slave during a sample reset
+     - RTL
      - ``ID``
    * - 1.0
      - signed-off release
-     - as in Resets of one domain alone
+     - frozen RTL
      - 0x53454712
    * - B0
      - release 1.0 with spare cells
-     - as in release 1.0
+     - frozen RTL
      - 0x53454712
    * - B1
      - B0 with a metal-only change
-     - as in this section
+     - frozen RTL with B1's patch
      - 0x53454722
+   * - C0
+     - placed and routed anew on release 1.0's outline and pins, with
+       spare cells
+     - frozen RTL with B1's and C0's patches
+     - 0x53454732
+
+Faults of earlier revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault below is corrected in C0. The subsections that follow give the
+cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Present in
+   * - ``smp_rst_n`` falls just before the ``clk_fab`` edge that registers
+       an OKAY
+     - an ERROR without its first cycle, an OKAY with zero read data, or
+       an ERROR in a later data phase (Responses at the edge of a sample
+       reset)
+     - releases 1.0 and 1.1, B0
+   * - a sample reset released while ``clk_smp`` is stopped
+     - the first transfer after the ERROR window gets no response until
+       the next sample or fabric reset
+     - releases 1.0 and 1.1, B0
+   * - a fabric reset drops an access that the sample domain has started,
+       or a sample reset cuts a transfer, and ``clk_smp`` stops before that
+       domain has seen ``req`` low
+     - the next transfer is answered OKAY by the abandoned access (the wrong
+       read data, or a lost write), or gets no response
+     - releases 1.0 and 1.1, B0, B1 of releases 1.2 and 1.3
+   * - a fabric reset drops a transfer whose ``req`` the request
+       synchronizer has taken, and ``clk_smp`` stops before an access starts
+     - when ``clk_smp`` runs, an access on the slave's held buses is
+       performed without ``ack``. If it starts in the cycle after the next
+       transfer is accepted, it has that transfer's address and direction
+       and the dropped write data (The request after a reset)
+     - releases 1.0 and 1.1, B0, and B1 of releases 1.2, 1.3 and 1.4
 
 Responses at the edge of a sample reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -946,15 +1046,15 @@ correct because the write was performed, so only the two violations of
 AHB-Lite remain. At any other edge the reset reaches only ``ahb_hresp`` or
 ``req``, and the transfer gets ERROR at that edge or at the next one.
 
-B1 registers the assertion once in ``clk_fab`` (``smp_held_q``) and gives the
-responses ``held``, which is high while ``smp_held`` and ``smp_held_q`` are
-both high. ``held`` therefore rises one edge after ``smp_held`` and falls with
-it, so the end of the ERROR window stays at the same edge. ``respond_okay``
-and ``respond_error`` use ``held``. ``raise`` keeps ``smp_held``, which only
-``req`` samples. If ``raise`` used ``held``, a write accepted less than one
-``clk_fab`` cycle before a sample reset of a few nanoseconds would raise
-``req`` after the sample domain had left that reset, and would be performed
-there while the bus answers ERROR.
+B1 and C0 register the assertion once in ``clk_fab`` (``smp_held_q``) and
+give the responses ``held``, which is high while ``smp_held`` and
+``smp_held_q`` are both high. ``held`` therefore rises one edge after
+``smp_held`` and falls with it, so the end of the ERROR window stays at the
+same edge. ``respond_okay`` and ``respond_error`` use ``held``. ``raise``
+keeps ``smp_held``, which only ``req`` samples. If ``raise`` used ``held``,
+a write accepted less than one ``clk_fab`` cycle before a sample reset of a
+few nanoseconds would raise ``req`` after the sample domain had left that
+reset, and would be performed there while the bus answers ERROR.
 
 One flop is enough. Its output reaches the five groups of flops with about
 3.4 ns of slack at SS (3.446 ns from the synchronizer output on the recovered
@@ -983,11 +1083,12 @@ high, and takes it for an access cut by the reset. It waits for ``req`` to
 fall, which does not happen, so the transfer gets no response and
 ``ahb_hreadyout`` stays low until the next sample or fabric reset.
 
-B1 takes the input of the fabric synchronizer from the output of the sample
-synchronizer (``rst_n``) and adds no cell to the RTL. The fall still reaches
-``smp_held`` at once through the reset pins of both synchronizers. The
-release waits until the sample domain has left reset, so transfers get ERROR
-for as long as that domain is held, with or without ``clk_smp``.
+B1 and C0 take the input of the fabric synchronizer from the output of the
+sample synchronizer (``rst_n``), which adds no cell to the RTL. The fall
+still reaches ``smp_held`` at once through the reset pins of both
+synchronizers. The release waits until the sample domain has left reset,
+so transfers get ERROR for as long as that domain is held, with or without
+``clk_smp``.
 
 ERROR window
 ~~~~~~~~~~~~
@@ -997,7 +1098,7 @@ ERROR window
 
    * - Event
      - Release 1.0 and B0
-     - B1
+     - B1 and C0
    * - ``smp_rst_n`` falls
      - Every response registered from the first ``clk_fab`` edge after the
        fall is ERROR. A fall just before an OKAY edge gives the mixed
@@ -1033,22 +1134,29 @@ Condition on clk_smp
 
 The sample domain performs every access, so a transfer made while
 ``clk_smp`` is stopped outside a sample reset waits until ``clk_smp`` runs.
-In B1 it is then served, after a reset of either domain too. In release 1.0
-and B0 a transfer after a sample reset needs ``clk_smp`` to have run two
-edges since ``smp_rst_n`` rose, and ``clk_smp`` must run while a reset of
-either domain meets a transfer, or the next transfer can be answered by an
-abandoned access or get no response (The request after a reset). B1 lifts
-both conditions.
+In C0 it is then served, after a reset of either domain too. Earlier
+revisions serve it correctly only if ``clk_smp`` runs as follows:
+
+- release 1.0 and B0: ``clk_smp`` has run two edges since ``smp_rst_n``
+  rose before the transfer is made;
+- release 1.0, B0 and B1 of releases 1.2 and 1.3: ``clk_smp`` runs while a
+  reset of either domain meets a transfer, until the sample domain has seen
+  ``req`` low;
+- B1 of release 1.4: ``clk_smp`` runs while a fabric reset meets a
+  transfer.
+
+Otherwise the next transfer can be answered by an abandoned access, get no
+response, or follow a stray access (Faults of earlier revisions).
 
 The request after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 and B0 the slave raises the next ``req`` without knowing
-that the sample domain has seen the last one low. After a fabric reset it
-waits four ``clk_fab`` edges and for the synchronized ``ack`` low, and after
-a sample reset for ``smp_held`` low. ``u_req_sync`` has no reset and keeps
-its value while ``clk_smp`` is stopped, so neither wait shows that the
-domain has seen ``req`` low, and two cases go wrong:
+``u_req_sync`` keeps its value while ``clk_smp`` is stopped, so no wait that
+``clk_fab`` alone ends can show that the sample domain has let go of the
+last request. In release 1.0, B0 and B1 of releases 1.2 and 1.3, the slave
+raises the next ``req`` after a fabric reset once four ``clk_fab`` edges
+have passed and the synchronized ``ack`` is low, and after a sample reset
+once ``smp_held`` is low. Two cases go wrong:
 
 - A fabric reset drops a transfer whose access the sample domain has taken,
   and ``clk_smp`` stops before that access raises ``ack``. The domain never
@@ -1061,34 +1169,77 @@ domain has seen ``req`` low, and two cases go wrong:
   ``req`` rises before the domain has seen ``req`` low, ``req_seen_low``
   never sets, and the transfer gets no response until the next reset.
 
-In B1 ``raise`` also needs ``idle_seen``, the regbank's ``req_seen_low``
-(``idle``) synchronized into ``clk_fab``. ``req_seen_low`` is high once the
-sample domain has seen ``req`` low since its last access or reset, so an
-access abandoned by a fabric reset completes in the sample domain with
-``dropped`` set and no ``ack`` before the next ``req`` can reach it. In
-normal operation it rises at the ``clk_smp`` edge at which ``ack`` falls.
-After a sample reset with ``req`` low it rises at the first edge out of
-reset, one ``clk_smp`` edge after ``rst_n``, which the fabric synchronizer
-takes to release ``smp_held``. Its first flop (``idle_meta``) therefore
-samples on the falling edge of ``clk_fab``. Because a ``clk_smp`` period is
-at most half a ``clk_fab`` period, ``idle_seen`` then rises no later than
-``smp_held`` falls at every phase of the two clocks, and the cycle
-counts of :doc:`interface` and the ERROR window hold. The second flop has
-half a ``clk_fab`` period to resolve. After a sample reset that cuts a
-transfer, the next request waits until the domain has seen the cut ``req``
-low, which can add one cycle to a transfer accepted at the edge that ends
-the ERROR.
+In B1 of release 1.4 and in C0, ``raise`` also needs ``idle_seen``, the
+regbank's ``req_seen_low`` (``idle``) synchronized into ``clk_fab``.
+``req_seen_low`` is high once the sample domain has seen ``req`` low since
+its last access or reset, so an access that a fabric reset abandons after
+it has started completes in the sample domain with ``dropped`` set and no
+``ack`` before the next ``req`` can reach it. In normal operation it rises
+at the ``clk_smp`` edge at which ``ack`` falls. After a sample reset with
+``req`` low it rises at the first edge out of reset, one ``clk_smp`` edge
+after ``rst_n``, which the fabric synchronizer takes to release
+``smp_held``. The first flop of ``idle``'s synchronizer therefore samples
+on the falling edge of ``clk_fab``. Because a ``clk_smp`` period is at
+most half a ``clk_fab`` period, ``idle_seen`` then rises no later than
+``smp_held`` falls at every phase of the two clocks, and the cycle counts
+of :doc:`interface` and the ERROR window hold. The second flop has half a
+``clk_fab`` period to resolve. After a sample reset that cuts a transfer,
+the next request waits until the domain has seen the cut ``req`` low, which
+can add one cycle to a transfer accepted at the edge that ends the ERROR.
 
-Crossings and scan in B1
-~~~~~~~~~~~~~~~~~~~~~~~~
+A third case goes wrong in every revision before C0. A fabric reset drops
+a transfer after ``u_req_sync`` has taken its ``req`` in one or both flops,
+and ``clk_smp`` stops before an access starts. ``req_seen_low`` was set
+before that ``req`` rose and stays set, so even B1 of release 1.4 raises the
+next ``req``. The slave loads the next transfer's address, direction and
+size at the edge that accepts it and its write data one edge later. When
+``clk_smp`` runs, the held request starts an access on whatever the buses
+then hold, and ``dropped`` holds, so that access is performed without
+``ack`` ahead of the next transfer. Started between those two edges, it
+takes the new address and direction with the dropped write data.
+
+C0 clears the request synchronizer during a fabric reset. ``u_req_sync``
+is a ``seg_sync_clear``, two flops with an asynchronous active-low clear,
+and its clear is the slave's ``settle[0]`` (``req_clear_n``), ORed in the
+register bank with ``scan_en`` so that it stays off while the chains shift.
+``settle[0]`` is a flop output and cannot glitch. It is low from the first
+``clk_fab`` edge that samples ``ahb_hresetn`` low until the first edge that
+samples it high. ``req`` is low from that first edge until four edges after
+the release, so the end of the clear meets a low input at both flops. A
+request dropped by a fabric reset therefore cannot stay in the
+synchronizer while ``clk_smp`` is stopped.
+
+The clear can assert at any point of a ``clk_smp`` cycle, also just before
+an edge at which ``start`` would rise. In B1 ``start`` loads the held
+command registers (``cmd_write``, ``cmd_addr``, ``cmd_wdata`` and
+``cmd_size_ok``), and with the clear an access started at that edge could
+take part of a command. In C0 they load at every ``clk_smp`` edge while
+no access is in progress (``!decode & !execute & !waiting & !ack``) and
+hold from the edge that starts one. They take the same value at the same
+edge as when ``start`` loaded them, so no cycle count changes, and the
+cleared synchronizer output reaches none of them (Verification, Reset
+crossing of the netlist).
+
+Crossings and scan in B1 and C0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reset pins of the fabric synchronizer are driven from the ``clk_smp``
 flop ``u_smp_reset.rst_out_n`` instead of the port. That crossing starts at a
 ``clk_smp`` register and is bounded by the 1.0 ns maximum delay from
 ``clk_smp`` to ``clk_fab``, as is the crossing from ``req_seen_low`` into
-``idle_meta``. ``smp_held_q``, ``idle_meta`` and ``idle_seen`` are
-spare ``DFFHQNx1`` cells, so they stay out of the scan chains together with
-the four flops of the reset synchronizers.
+the first flop of ``idle``'s synchronizer. In B1 that synchronizer is two
+spare ``DFFHQNx1`` cells (``idle_meta`` and ``idle_seen``), the first
+clocked through an inverter. In C0 it is the wrapper ``seg_sync_fall``
+(``u_idle_sync``), whose first flop synthesis maps to ``DFFLQx4``.
+
+C0 adds a reset crossing from ``clk_fab`` into ``clk_smp``: ``settle[0]``
+drives the asynchronous clear of both flops of ``u_req_sync``. Its release
+needs no timing, because it meets a low ``req`` and low outputs at both
+flops. Its assertion empties the synchronizer at once, and the cleared
+output holds ``decode`` and ``ack`` low and is sampled by ``req_seen_low``
+alone. Sign-off's crossing check takes ``settle[0]`` as a reset crossing and
+``u_req_sync`` as the synchronizer of ``req`` that it clears. Which of these
+flops are left out of the scan chains is given under Scan.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~

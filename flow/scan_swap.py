@@ -21,7 +21,7 @@ scan_enable = scan_enable.getNet()
 plain = re.compile(r"DFFHQNx[123]_ASAP7_75t_(R|L|SL)$")
 already_scan = re.compile(r"SDFH")
 asynchronous = re.compile(r"DFFASRHQNx\d_ASAP7_75t_")
-# the kit has no falling-edge scan flop, and the only falling-edge flop is a synchronizer's first stage
+# the only falling-edge flop is a synchronizer's first stage, kept out of the rising-edge chains
 falling = re.compile(r"DFFLQN?x\d_ASAP7_75t_")
 sequential = re.compile(r"(DFF|SDF|DLL|DHL|ASYNC_)")
 
