@@ -103,6 +103,10 @@ global-place: floorplan
 
 endif
 
+ECO_SIGNAL_LAYERS ?= M2-M6
+ECO_ROUTE_ITERATIONS ?= 10
+export ECO_SIGNAL_LAYERS ECO_ROUTE_ITERATIONS
+
 ifneq ($(filter b1 c0,$(VARIANT)),)
 # Revisions B1 and C0 take release 1.0's RTL and bench with the patches of eco/ applied in a copy,
 # whose synthesis is the reference for equivalence. B1 is a metal-only ECO on B0's recovered
@@ -128,9 +132,6 @@ ifeq ($(VARIANT),b1)
 # the netlist change on spare cells, then the touched nets routed again in the whole database, new
 # wires on the layers below the straps' vias, with the held nets of eco/b1_released_nets.txt whose
 # wires blocked a new one
-ECO_SIGNAL_LAYERS ?= M2-M6
-ECO_ROUTE_ITERATIONS ?= 10
-export ECO_SIGNAL_LAYERS ECO_ROUTE_ITERATIONS
 route: synth
 	@$(MAKE) --no-print-directory recover VARIANT=b0 BUILD_DIR=$(B0_BUILD_DIR)
 	@$(STAGE) $(BUILD_DIR)/5_1_eco.odb \
@@ -169,11 +170,19 @@ endif
 # by 2.8 ps at the same input, so an ECO on the routed database clocks the registers that miss the
 # margin earlier (run records 15 and 17).
 ifneq ($(filter compact b0 c0,$(VARIANT)),)
-ROUTED = 5_2_hold
+ROUTED = $(if $(filter c0,$(VARIANT)),5_3_repair,5_2_hold)
 route-eco: route
 	@STAGE_SETTINGS="ECO_ROUTED_HOLD_MARGIN" $(STAGE) $(BUILD_DIR)/5_2_hold.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_hold.log eco/hold.tcl && HOLD_SWAPS_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_hold_apply.log eco/hold.tcl" \
 	  $(BUILD_DIR)/5_route.odb eco/hold.tcl flow/kit.tcl $(FLOW_SDC)
+ifeq ($(VARIANT),c0)
+# C0's router left one spacing fault between a wire and the notch's edge (run record 26), so the
+# nets of its remaining markers are routed again in a session on the whole database, where every
+# other net keeps its wires
+	@STAGE_SETTINGS="ECO_SIGNAL_LAYERS ROUTE_ADJUSTMENT ECO_ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_3_repair.odb \
+	  "grep -o 'net:[^ ]*' $(BUILD_DIR)/reports/5_route_drc.rpt | cut -c5- | sort -u > $(BUILD_DIR)/reports/5_3_repair_nets.txt && $(OPENROAD) -python -exit eco/metal_route.py route $(BUILD_DIR)/5_2_hold.odb $(BUILD_DIR)/reports/5_3_repair_nets.txt $(BUILD_DIR)/repair_route 2>&1 | tee $(BUILD_DIR)/5_3_repair.log && $(OPENROAD) -python -exit eco/metal_route.py splice $(BUILD_DIR)/5_2_hold.odb $(BUILD_DIR)/repair_route $(BUILD_DIR)/5_3_repair 2>&1 | tee -a $(BUILD_DIR)/5_3_repair.log" \
+	  $(BUILD_DIR)/5_2_hold.odb $(BUILD_DIR)/reports/5_route_drc.rpt eco/metal_route.py
+endif
 else
 ROUTED = 5_route
 route-eco: route
