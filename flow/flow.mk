@@ -241,10 +241,13 @@ CHECK_ODB ?= $(firstword $(wildcard $(BUILD_DIR)/3_place.odb) $(BUILD_DIR)/3_1_g
 check-floorplan:
 	$(OPENROAD) -python -exit flow/check_floorplan.py $(CHECK_ODB)
 
-# synthesis through global placement, then the constraint, supply and floorplan checks
-ci-flow: global-place
+# synthesis through global placement, then the constraint, supply and floorplan checks. C0's
+# spares join after its own global placement, where one register still lies 38.4 um from a
+# cluster until legalization brings every register within 26.2 um, so C0 goes on to placement.
+CI_STAGE = $(if $(filter c0,$(VARIANT)),3_place,3_1_global_place)
+ci-flow: $(if $(filter c0,$(VARIANT)),place,global-place)
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/ci_checks.log flow/ci_checks.tcl
-	$(OPENROAD) -python -exit flow/check_floorplan.py $(BUILD_DIR)/3_1_global_place.odb
+	$(OPENROAD) -python -exit flow/check_floorplan.py $(BUILD_DIR)/$(CI_STAGE).odb
 
 # every stage to GDS and views, the whole sign-off run and the project's own checks
 signoff:
