@@ -67,6 +67,23 @@ seg_channel_b1,setup_slack_ns,0.002561
 seg_channel_b1,synth_cells,48305
 seg_channel_b1,timed_endpoints,38764
 seg_channel_b1,wire_length_um,461491
+seg_channel_c0,bench_latency_cycles,10
+seg_channel_c0,bench_samples_per_cycle,32
+seg_channel_c0,bench_workload_end_ns,22585
+seg_channel_c0,bench_workload_start_ns,18488
+seg_channel_c0,cell_area_um2,8195.55
+seg_channel_c0,core_area_um2,37032.3
+seg_channel_c0,die_area_um2,37872.5
+seg_channel_c0,excepted_endpoints,198
+seg_channel_c0,exceptions,10
+seg_channel_c0,hold_slack_ns,0.004921
+seg_channel_c0,max_delays_ns,1
+seg_channel_c0,period_ns,1
+seg_channel_c0,power_mw,66.4047
+seg_channel_c0,setup_slack_ns,0.034348
+seg_channel_c0,synth_cells,48389
+seg_channel_c0,timed_endpoints,38766
+seg_channel_c0,wire_length_um,445366
 seg_channel_compact,bench_latency_cycles,10
 seg_channel_compact,bench_samples_per_cycle,32
 seg_channel_compact,bench_workload_end_ns,22585

@@ -39,3 +39,9 @@ start = "$build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "leakage recovery only swaps standard cells for another Vt flavour of the same footprint on the routed database, so ports, pins, outline, placement, the clock tree, the logic and every wire and via stay as routed"
+
+# C0's routed database gives 0.925 mW of leakage at TT with the workload's activity (run 26), so a
+# bound just under it fails a recovery that saves nothing
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.920
