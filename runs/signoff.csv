@@ -84,6 +84,23 @@ seg_channel_c0,setup_slack_ns,0.034348
 seg_channel_c0,synth_cells,48389
 seg_channel_c0,timed_endpoints,38766
 seg_channel_c0,wire_length_um,445366
+seg_channel_c0_recovered,bench_latency_cycles,10
+seg_channel_c0_recovered,bench_samples_per_cycle,32
+seg_channel_c0_recovered,bench_workload_end_ns,22585
+seg_channel_c0_recovered,bench_workload_start_ns,18488
+seg_channel_c0_recovered,cell_area_um2,8195.55
+seg_channel_c0_recovered,core_area_um2,37032.3
+seg_channel_c0_recovered,die_area_um2,37872.5
+seg_channel_c0_recovered,excepted_endpoints,198
+seg_channel_c0_recovered,exceptions,10
+seg_channel_c0_recovered,hold_slack_ns,0.00508
+seg_channel_c0_recovered,max_delays_ns,1
+seg_channel_c0_recovered,period_ns,1
+seg_channel_c0_recovered,power_mw,65.8903
+seg_channel_c0_recovered,setup_slack_ns,0.005378
+seg_channel_c0_recovered,synth_cells,48389
+seg_channel_c0_recovered,timed_endpoints,38766
+seg_channel_c0_recovered,wire_length_um,445366
 seg_channel_compact,bench_latency_cycles,10
 seg_channel_compact,bench_samples_per_cycle,32
 seg_channel_compact,bench_workload_end_ns,22585

@@ -1,0 +1,100 @@
+Revision C0: the request synchronizer cleared by the fabric reset
+=================================================================
+
+A write dropped by a fabric reset after ``u_req_sync`` had taken its
+``req``, with ``clk_smp`` stopped before an access started, stayed in the
+synchronizer, which has no reset. B1's ``idle`` was still high, since no
+access had started, so the slave loaded the next transfer's address at its
+accepting edge A0 and its write data at A0+1 while the held request could
+still reach ``start``. When ``clk_smp`` ran again between A0 and A0+1, the
+sample domain copied the new address and direction with the dropped write's
+data and performed the access without ``ack``. A dropped write of
+0x0000089A to ``JITTER`` followed by an arm in RUNNING became a write of 0
+to ``ENABLE``: the channel stopped, the arm was then served from STOPPED,
+and ``STATUS`` read ARMED. Releases 1.0 and 1.1, B0, and B1 as released in
+1.2, 1.3 and 1.4 carry the fault.
+
+Why a new layout
+----------------
+
+Only a clear that acts while ``clk_smp`` is stopped can empty the
+synchronizer, and every wait in ``clk_fab`` leaves the slave's held buses
+free to change under a request that the sample domain still holds. That
+needs flops with an asynchronous clear, and B0's spare clusters hold only
+``DFFHQNx1`` and gates. C0 is therefore B1's RTL with a further patch,
+synthesized, placed and routed anew on B0's outline, ports and pins, with
+spare cells, the routed hold ECO and leakage recovery as in B0.
+
+Fix
+---
+
+``eco/c0_rtl.patch`` makes three changes on B1's RTL:
+
+- ``u_req_sync`` becomes ``seg_sync_clear``, whose two flops are cleared by
+  the slave's ``settle[0]`` (low from the first ``clk_fab`` edge that samples
+  ``ahb_hresetn`` low to the edge that samples it high), ORed with
+  ``scan_en``. ``req`` is low over the same edges and for four more, so the
+  release meets a low input at both flops.
+- The held command registers load at every ``clk_smp`` edge between
+  accesses and hold from the edge that starts one, instead of loading at
+  ``start``. They take the same value at the same edge as before.
+- B1's ``idle`` synchronizer moves behind the wrapper ``seg_sync_fall``, and
+  ``ID`` reads 0x53454732.
+
+The first form kept the load at ``start``. The bench passed, but the
+project's reset-crossing check failed it on the synthesized netlist, since
+the cleared synchronizer output, which falls at any point of a ``clk_smp``
+cycle, reached the 49 command registers through ``start``:
+
+.. code-block:: text
+
+   _00004_: asserted 1 by u_regbank.u_req_sync.q_reg, reset use 2, data use 52
+     data use u_regbank.access_error_q_reg (D)
+     data use u_regbank.cmd_addr[0]_reg (D)
+   RESET-CROSSING FAIL: _00004_ reaches 52 data-use endpoints
+
+A clear that lands on the edge that starts an access could then leave part
+of the command unloaded. With the command loaded between accesses the
+output reaches ``decode`` and ``ack`` as reset use and ``req_seen_low`` as
+its one data use, and the check passes. Sign-off's crossing check, run on
+both synthesized netlists, accepted the new reset entry for ``settle[0]``
+and the clear named under the request synchronizer's ``gated_by``.
+
+Bench
+-----
+
+``eco/c0_bench.patch`` adds 68 cases to the run ``abandoned_access``: the
+write of 0x0000089A to ``JITTER`` dropped after ``clk_smp`` took ``req`` in
+one or two flops and stopped, an arm accepted at the release edge or eight
+edges later, and the first ``clk_smp`` edge from 2.2 ns before to 5.8 ns
+after the arm's accepting edge in 0.5 ns steps. After each case ``STATUS``
+must read RUNNING, ``CTRL`` 1 and ``JITTER`` 0 or 0x0000089A, and every
+register is read after each sweep. The windows on B1's RTL, found with a
+probe of ``start`` that is not part of the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops holding ``req``
+     - Start before A0
+     - Start between A0 and A0+1 (fails on B1)
+     - Start after A0+1
+   * - one
+     - -2.2 to -1.2 ns
+     - -0.7 to 2.8 ns
+     - 3.3 to 5.8 ns
+   * - two
+     - -2.2 to -0.2 ns
+     - 0.3 to 3.8 ns
+     - 4.3 to 5.8 ns
+
+On B1's RTL the run fails at the first point of the middle window::
+
+   BENCH FAIL: STATUS reads 00000001 after an arm in RUNNING (write dropped after 1 clk_smp edges,
+   arm 0 clk_fab edges after the release, clk_smp again -0.7 ns after the arm)
+
+On C0's RTL all 12 runs pass. The run takes 26 us of simulated time (11.7 us
+before) and its watchdog is 40,000 ns. After each case only ``STATUS``,
+``CTRL`` and ``JITTER`` are read, the registers that the held write could
+reach, and no case lands a clear on the edge that starts an access, which
+only a gate-level run with delays could place.

@@ -22,7 +22,10 @@ Release 1.3 adds `seg_quad`, a four-channel integration trial built from
 B1's hand-off views and signed off as a level of its own, and the changes
 to B1's hand-off that it called for. Release 1.4 mends B1's handshake after
 a reset with `clk_smp` stopped, on six more spares, and rebuilds
-`seg_quad` from the mended views.
+`seg_quad` from the mended views. Release 1.5 adds revision C0, placed and
+routed anew on B0's outline and pins, whose fabric reset also empties the
+sample domain's request synchronizer (a mend that B0's spare cells could not
+make), and rebuilds `seg_quad` from C0's views.
 
 ![Recovered layout](runs/recovered.png)
 
@@ -538,8 +541,9 @@ It regenerates the bench cases from the model and compares them, runs
 `signoff run signoff/seg_channel.toml --only lock,design,bench,coverage,mutants`,
 the four-state simulation, and for each outline and for B0 the flow through
 global placement, the early sign-off on the placed database and the
-floorplan check. It then writes B1's patched RTL and bench, runs that bench
-(`--only design,bench` of `signoff/seg_channel_b1.toml`), and runs the
+floorplan check. It then writes C0's patched RTL and bench, runs that bench
+(`--only design,bench` of `signoff/seg_channel_c0.toml`), takes C0 through
+placement with the early sign-off and the floorplan check, and runs the
 reset-crossing check on its small cases. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final` (the frozen design's database, DEF, netlist, SPEF and GDS),
@@ -571,25 +575,36 @@ paths of a routed or recovered database.
 1.0's floorplan and global placement (in `build/seg_channel/`, or
 `BASE_BUILD_DIR`), adds the spares, takes the routed hold ECO, and signs off
 with `signoff/seg_channel_b0.toml` and `signoff/seg_channel_b0_recovered.toml`.
-`VARIANT=b1` writes the patched RTL and bench into
-`build/seg_channel_b1/source/` (`make source`), synthesizes them as the
-reference for equivalence, applies `eco/metal.py` and `eco/metal_route.py` to
-B0's recovered database (which it builds first), and signs off with
-`signoff/seg_channel_b1.toml`. Its `make signoff` also runs the reset-crossing
-check on B1's netlist and, expecting a failure, on B0's, and compares B1 with
-B0 cell by cell and shape by shape (`eco/metal_compare.py`). `make findings`
-runs B1's bench on release 1.0's RTL, where the run `smp_clock_stopped`
-must hang, and `make spare-image` draws the spare clusters over a placement.
+`VARIANT=c0` writes C0's patched RTL and bench into
+`build/seg_channel_c0/source/` (`make source`: release 1.0's RTL and bench
+with `eco/b1_rtl.patch`, `eco/b1_bench.patch`, `eco/c0_rtl.patch` and
+`eco/c0_bench.patch`), synthesizes them, places them on release 1.0's
+outline with the spares added after global placement, takes the routed hold
+ECO and a routing repair of the nets that the router left markers on
+(`5_3_repair`), recovers leakage, and signs off with
+`signoff/seg_channel_c0.toml` and `signoff/seg_channel_c0_recovered.toml`.
+Its `make signoff` also runs the reset-crossing check on C0's recovered
+netlist.
+
+`VARIANT=b1` is B1's metal-only ECO as released in 1.4, which is no longer
+part of the release's build or CI. Its scripts (`eco/metal.py`,
+`eco/metal_route.py`, `eco/metal_compare.py`, `eco/b1_released_nets.txt`)
+stay in the tree and run as they did at commit 3b25a61: it writes the
+patched RTL and bench into `build/seg_channel_b1/source/`, applies the
+metal change to B0's recovered database, and signs off with
+`signoff/seg_channel_b1.toml`. `make findings` runs B1's bench on release
+1.0's RTL, where the run `smp_clock_stopped` must hang, and
+`make spare-image` draws the spare clusters over a placement.
 
 `VARIANT=quad` builds the four-channel trial into `build/seg_quad/` from
-B1's committed hand-off views (`views/seg_channel_b1/`, held equal to B1's
-build by sign-off's `rebuilt` check) and B1's GDS, which it builds first
+C0's committed hand-off views (`views/seg_channel_c0/`, held equal to C0's
+build by sign-off's `rebuilt` check) and C0's GDS, which it builds first
 when missing: `make final VARIANT=quad` runs synthesis of the top, the
 floorplan with its grid and bump feed points (`make power-sources`),
 placement, the clock trees with their trims, routing, the routed clock ECO
 and the GDS merge. `make flat VARIANT=quad` writes the flat and model-based
 timing tables, `make images VARIANT=quad` the pictures, and
-`make signoff VARIANT=quad` runs B1's sign-off if its report is missing, the
+`make signoff VARIANT=quad` runs C0's sign-off if its report is missing, the
 top's sign-off and its own checks (notch, scan shift through the 32 chains
 of the four channels, flat timing, summed drop and the bench's fault case).
 CI adds the top's bench (`--only design,bench,coverage,mutants`), its flow
@@ -613,8 +628,8 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `tests/` | generated bench cases with their generator, own check scripts (four-state, scan shift of the block and the top, reset crossing, the top bench's fault case) and the reset-crossing check's cases |
 | `constraints/` | one SDC for each mode |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS and view stages, CI and sign-off steps; the four-channel top's flow, stand-in views, flat timing, bump and notch checks in `flow/quad/` |
-| `eco/` | leakage-recovery ECO on the routed database, the routed hold ECO, and revision B1's patches, netlist change, routing and comparison |
-| `views/seg_channel_b1/` | B1's committed abstract and timing models, which the four-channel top reads |
+| `eco/` | leakage-recovery ECO on the routed database, the routed hold ECO, the patches of revisions B1 and C0, and B1's netlist change, routing and comparison (C0 uses the routing for its repair) |
+| `views/seg_channel_c0/` | C0's committed abstract and timing models, which the four-channel top reads |
 | `designs/` | design file of the four-channel top |
-| `signoff/` | sign-off configurations of the frozen and the recovered design of both outlines and of B0, of B1, their shared part, the generated bump patterns, the locked limits and the pending list |
-| `runs/` | table of runs and their records, pictures and path lists (`runs/compact/`, `runs/b0/`, `runs/b1/` and `runs/quad/` for the derivative, the revisions and the four-channel top) |
+| `signoff/` | sign-off configurations of the frozen and the recovered design of both outlines and of B0 and C0, of B1, their shared part, the generated bump patterns, the locked limits and the pending list |
+| `runs/` | table of runs and their records, pictures and path lists (`runs/compact/`, `runs/b0/`, `runs/b1/`, `runs/c0/` and `runs/quad/` for the derivative, the revisions and the four-channel top) |
