@@ -95,10 +95,15 @@ route-eco: route
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_clock.log flow/quad/clock_eco.tcl && CLOCK_SWAPS_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_2_clock_apply.log flow/quad/clock_eco.tcl" \
 	  $(BUILD_DIR)/5_route.odb flow/quad/clock_eco.tcl flow/quad/clock_report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
 
+# the cells on frame_sync's path swapped to RVT until its hold at ff has sign-off's margin
+	@STAGE=5_3_hold $(STAGE) $(BUILD_DIR)/5_3_hold.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_3_hold.log flow/quad/hold_eco.tcl && HOLD_SWAPS_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_3_hold_apply.log flow/quad/hold_eco.tcl" \
+	  $(BUILD_DIR)/5_2_clock.odb flow/quad/hold_eco.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
+
 final: route-eco block-views
 	@STAGE=6_final $(STAGE) $(BUILD_DIR)/6_final.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/quad/final.tcl" \
-	  $(BUILD_DIR)/5_2_clock.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
+	  $(BUILD_DIR)/5_3_hold.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
 	@$(STAGE) $(BUILD_DIR)/6_final.gds \
 	  "$(PYTHON_EXE) flow/quad/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds" \
 	  $(BUILD_DIR)/6_final.def flow/quad/stream.py $(BLOCK_GDS) $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)/seg_dac_retime.lef
