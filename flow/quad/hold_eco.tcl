@@ -24,7 +24,8 @@ if {[info exists ::env(HOLD_SWAPS_APPLY)]} {
 # Sign-off times frame_sync's minimum input delay from the clk_smp register nearest the mean
 # arrival at each corner alone, and at ff that register is clocked well before the frame-sync
 # flop, which the tree trims to the blocks' registers. So ff is loaded alone here, and the cells
-# on the input's own path are swapped to RVT until its hold has the margin.
+# on the input's own path are swapped to RVT, and then the buffers that clock the flop alone to
+# SLVT, until its hold has the margin.
 read_quad_corners ff
 kit_settings
 define_process_corner -ext_model_index 0 X
@@ -36,7 +37,7 @@ read_sdc $::env(SDC_FILE)
 
 proc input_hold {} {
     set path [find_timing_paths -from [get_ports frame_sync] -to [get_pins frame_sync_q_reg/D] -path_delay min]
-    return [sta::time_sta_ui [get_property $path slack]]
+    return [get_property $path slack]
 }
 
 # the cells between the port and the flop that drive nothing else
@@ -62,8 +63,25 @@ foreach inst $chain {
     lappend swaps [list [$inst getName] $new]
     puts [format "%s to %s: %.1f ps" [$inst getName] $new [input_hold]]
 }
+# then the buffers that clock the flop alone, to SLVT
+set clock_net [[[$block findInst frame_sync_q_reg] findITerm CLK] getNet]
+while {[input_hold] < $margin && [llength [$clock_net getITerms]] == 2} {
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set name [[$driver getMaster] getName]
+    set new [regsub {_ASAP7_75t_(L|R)$} $name "_ASAP7_75t_SL"]
+    if {$new eq $name || [$db findMaster $new] eq "NULL"} break
+    $driver swapMaster [$db findMaster $new]
+    lappend swaps [list [$driver getName] $new]
+    puts [format "%s to %s: %.1f ps" [$driver getName] $new [input_hold]]
+    set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set clock_net [$input getNet]
+}
 if {[input_hold] < $margin} {
-    error [format "frame_sync hold at ff stays at %.1f ps with every cell of its path in RVT" [input_hold]]
+    error [format "frame_sync hold at ff stays at %.1f ps" [input_hold]]
 }
 
 set file [open $swaps_file w]
