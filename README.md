@@ -213,6 +213,53 @@ spares used (red), `runs/b1/eco_changes.txt` lists them with the touched
 nets, `runs/b1/metal_compare.txt` holds the comparison with B0, and
 `runs/b1/paths.txt` the worst paths.
 
+## Revision C0
+
+![C0 recovered layout](runs/c0/recovered.png)
+
+C0 is B1's RTL with one more patch, placed and routed anew on B0's outline,
+ports and pins, with B0's spare clusters (specification, Revisions). The
+fabric reset now also clears the sample domain's request synchronizer, so a
+request that the reset dropped cannot stay there while `clk_smp` is stopped
+and later start an access on the next transfer's buses. The held command
+registers load between accesses instead of at `start`, so that a clear on
+the edge that starts an access still leaves a whole command. B1's `idle`
+synchronizer stands behind the wrapper `seg_sync_fall`, and `ID` reads
+0x53454732. B0's spares hold no flop with an asynchronous clear, so the
+mend could not be a metal-only change. The picture is C0's recovered
+layout, coloured by threshold voltage as above.
+
+Figures from run 26 (`runs/26_revision_c0.rst`): the build of commit
+e4ffed4 on 8 threads, `signoff run --record` of both configurations from
+commits 615c1b6 (routed) and 11232b9 (recovered), and the release run
+`make signoff VARIANT=c0 SIGNOFF_FLAGS="--release -j 6"` from commit
+9127421. Limits are those of `seg_channel`.
+
+| Target | Limit | C0 recovered (routed) | Run |
+|---|---|---|---|
+| Dropped request left in the synchronizer with `clk_smp` stopped | no access with parts of two transfers | bench run `abandoned_access`, 68 more cases: STATUS reads ARMED on B1's RTL, passes on C0's RTL and both netlists | run 26 |
+| Reset crossing of the netlist | passes | `tests/reset_crossing.py` PASS on the synthesized and recovered netlists | run 26 |
+| `ID` | 0x53454732 | 0x53454732 in every bench run and the four-state run | run 26 |
+| Bench, coverage, mutants | as release 1.0 | 12 runs pass on RTL and both netlists, 100% and 100%, 100% and 95% | run 26 |
+| Equivalence to the synthesized patched RTL | proved | 8,824 of 8,824 registers | run 26 |
+| Outline, ports, pins | B0's | `frozen` passed on ports, pins, pin order and outline against B0's recovered database | run 26 |
+| Spare cells | as B0 | 1,220 cells in 61 clusters, every register within 26.2 um | run 26 |
+| Placed cells | about 47,000 | 53,842 (48,389 synthesized) | run 26 |
+| Setup, `func`, SS | met | +5.4 ps (+34.3 ps) | run 26 |
+| Setup, `shift`, SS | met | +600 ps on `smp_rst_n`'s 1.0 ns bound, +4,696 ps on the chains | run 26 |
+| Hold, `func` and `shift`, FF | met | +5.2 and +5.1 ps (+5.1 and +4.9 ps) | run 26 |
+| Leakage at TT, workload | under 0.920 mW | 0.799 mW (0.925 mW) | run 26 |
+| Static IR drop, worst rail | 3% | 1.52% (1.52%) | run 26 |
+| Power, workload at TT | (no limit) | 65.89 mW (66.40 mW) | run 26 |
+| Scan chains | 32, within 5% | 32 of 275 or 276 flops | run 26 |
+| DRC and LVS | clean | clean (stock ASAP7 rules aside) | run 26 |
+
+Detailed routing left one spacing marker on M2 between a scan net and the
+obstruction at the notch's inner edge. The stage `5_3_repair` routes the
+nets of the router's markers again in a session where every other net keeps
+its wires, as B1's ECO did, and ended with none. `runs/c0/placed_spares.png`
+shows the placement with the spare clusters.
+
 ## Four-channel integration trial
 
 ![Four-channel top, routed](runs/quad/6_final.png)
@@ -430,16 +477,19 @@ The hand-off views and what the chip needs to integrate the block are in
 
 Open:
 
-- Releases 1.0 and 1.1, B0, and B1 as released in 1.2 and 1.3 (commit
-  2289fca and earlier) keep the handshake fault of the request after a
-  reset: with `clk_smp` stopped before the sample domain has seen `req`
-  low, the first transfer after a fabric reset that dropped an access can
-  be answered OKAY with the abandoned access's data or lose its write, and
-  the first transfer after a sample reset that cut one can get no response
-  (specification, Revisions, The request after a reset). The chip must keep
-  `clk_smp` running through such resets with them. B1's `ID` still reads
-  0x53454722, so software cannot tell the mended B1 from the B1 of
-  releases 1.2 and 1.3.
+- Releases 1.0 and 1.1, B0, and every released B1 (releases 1.2, 1.3 and
+  1.4, commit 3b25a61 and earlier) keep the fault that C0 mends: a request
+  that a fabric reset drops after the sample domain's request synchronizer
+  took it, with `clk_smp` stopped before an access starts, later starts an
+  access on the slave's held buses without `ack`, which can carry the next
+  transfer's address and direction with the dropped write's data (run
+  record 26). Releases 1.0 and 1.1, B0 and the B1 of releases 1.2 and 1.3
+  also keep the earlier faults of the request after a reset: the next
+  transfer can be answered OKAY by an abandoned access or get no response
+  (specification, Revisions, Faults of earlier revisions). The chip must
+  keep `clk_smp` running through fabric resets with all of them. Every B1
+  reads `ID` 0x53454722, so software cannot tell the B1 of release 1.4
+  from the earlier ones; C0 reads 0x53454732.
 - `seg_quad:macros:overlap` (`tool:`): the sign-off command takes each
   instance's bounding box, so each DAC stand-in in its block's notch counts
   as an overlap in every form of the L (run record 23).
@@ -462,6 +512,20 @@ Open:
 - No four-state simulation of the top was run, and the lockup latches are
   tested only on the netlist, since the channels' RTL leaves `scan_in`
   unread.
+- C0's bench cases read `STATUS`, `CTRL` and `JITTER` after each case and
+  every register only after each sweep, and none lands the fabric reset's
+  clear on the edge that starts an access, which only a gate-level run with
+  delays could place. That the command registers then hold a whole command
+  rests on the RTL and on the reset-crossing check, not on a simulation.
+- C0 leaves seven flops out of the scan chains: the six with an
+  asynchronous clear (the four of the reset synchronizers and the two of
+  the request synchronizer) and the falling-edge first flop of `idle`'s
+  synchronizer, which would need a chain of its own.
+- C0's detailed route ended with one spacing marker between a scan net and
+  the notch's edge, which the repair stage `5_3_repair` cleared. Its
+  global placement leaves one register 38.4 um from a spare cluster, over
+  the 30 um reach, which legalization brings within 26.2 um, so CI checks
+  C0's floorplan on the placed database.
 - B1's setup margin is thin: +2.5 ps at SS in sign-off, from
   `cmd_addr[4]` into `ack_rdata[27]`, where B0 has +9.0 ps. The fix adds a
   load to a buffered copy of `cmd_addr[4]`, and the read paths of the
