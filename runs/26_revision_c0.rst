@@ -98,3 +98,77 @@ before) and its watchdog is 40,000 ns. After each case only ``STATUS``,
 ``CTRL`` and ``JITTER`` are read, the registers that the held write could
 reach, and no case lands a clear on the edge that starts an access, which
 only a gate-level run with delays could place.
+
+Layout
+------
+
+The build of commit e4ffed4 ran on 8 threads from an empty folder for C0.
+Synthesis gave 48,389 cells, scan swap left the six flops with an
+asynchronous clear and the falling-edge flop (``DFFLQx4``) out of the 8,817
+scan flops, and the spares joined as 61 clusters of 20 cells. Timing at each
+stage, from the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Time
+   * - clock tree
+     - +20.9 ps
+     - +9.8 ps
+     - 5 min
+   * - global route
+     - +20.0 ps
+     - +10.0 ps
+     - 6 min
+   * - detailed route, hold ECO (9 swaps), repair
+     - +34.3 ps
+     - +5.0 ps
+     - 46, 2 and 17 min
+   * - leakage recovery
+     - +5.4 ps (sign-off)
+     - +5.1 ps (sign-off)
+     - 7 min
+
+Detailed routing ended after 64 iterations with one marker:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: obstruction: ... net:_01580_
+     bbox = (143.4110, 113.5800) - (143.4240, 113.5980) on Layer M2
+
+The wire of ``_01580_``, a scan input, ran 13 nm from the obstruction at
+the notch's inner edge (x = 143.424 um). The new stage ``5_3_repair`` routes
+the nets of the router's markers again with ``eco/metal_route.py``, B1's
+routing session, on the hold ECO's database, where every other net keeps
+its wires::
+
+   rerouted 1 nets, 0 of them neighbours:
+   router violations: 0, antenna violations: 0
+   spliced 1 nets into build/seg_channel_c0/5_3_repair.odb
+
+At C0's own global placement ``u_xtalk_tables.words[847]`` lies 38.4 um
+from the nearest spare cluster, over the floorplan check's 30 um reach, and
+CI's first run on commit e4ffed4 failed the steps ``flow_c0`` and
+``floorplan_c0`` on it. The placed database has every register within
+26.2 um, as B0's has, so C0's CI flow now goes through placement and checks
+that database (commit 248ba67 and later).
+
+Sign-off
+--------
+
+``signoff run --record`` judged the routed database from commit e4ffed4
+and the recovered one from 11232b9, and both gave SIGNOFF PASS. The release
+run was ``make signoff VARIANT=c0 SIGNOFF_FLAGS="--release -j 6"`` from
+commit 9127421, whose flow, recovery and views stages found their inputs
+unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS seg_channel_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  equiv        6 of 6 items passed (8824 of 8824 registers, 291 outputs)
+   PASS  crossings    10 of 10 items passed
+   PASS  frozen       4 of 4 items passed (ports, pins, pin order, outline against B0)

@@ -231,7 +231,7 @@ layout, coloured by threshold voltage as above.
 
 Figures from run 26 (`runs/26_revision_c0.rst`): the build of commit
 e4ffed4 on 8 threads, `signoff run --record` of both configurations from
-commits 615c1b6 (routed) and 11232b9 (recovered), and the release run
+commits e4ffed4 (routed) and 11232b9 (recovered), and the release run
 `make signoff VARIANT=c0 SIGNOFF_FLAGS="--release -j 6"` from commit
 9127421. Limits are those of `seg_channel`.
 
@@ -265,9 +265,9 @@ shows the placement with the spare clusters.
 ![Four-channel top, routed](runs/quad/6_final.png)
 
 `seg_quad` is the part of the chip that holds the four channels, built from
-revision B1's hand-off views alone, as a chip team would build it, and signed
+revision C0's hand-off views alone, as a chip team would build it, and signed
 off as a level of its own (`signoff/seg_quad.toml`). Four hardened instances
-of B1 (`u_ch0` to `u_ch3`) stand in a 2 by 2 array with their notches at the
+of C0 (`u_ch0` to `u_ch3`) stand in a 2 by 2 array with their notches at the
 die corners (R0 north-east, MY north-west, R180 south-west, MX south-east),
 and a DAC retiming stand-in `seg_dac_retime` (`u_dac0` to `u_dac3`: LEF,
 Liberty for each corner and a behavioural model, no GDS) sits 1 um inside
