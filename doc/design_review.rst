@@ -141,7 +141,7 @@ built.
        bench run ``abandoned_access``: a read, a write and an arm abandoned
        with ``clk_smp`` stopped 0 to 8 (arm 0 to 18) edges after ``req``
        rises, which passes on B1's RTL and netlists (run record 25) and on
-       C0's RTL
+       C0's RTL and netlists (run record 26)
    * - S2
      - With ``D`` of 2.5 samples, the delay of the edge between UI 9 and 10
        was looked up with bits 11, 10 and 9, so the entry of one edge
@@ -186,7 +186,7 @@ built.
        has already left a short reset.
      - ``tests/reset_crossing.py``: fails on the netlists of release 1.0 and
        B0 and passes on B1's (run records 18 and 21) and on C0's synthesized
-       netlist
+       and recovered netlists (run record 26)
    * - T2
      - The fabric synchronizer took the port ``smp_rst_n``, so with the
        reset released while ``clk_smp`` is stopped, the next transfer raised
@@ -204,7 +204,7 @@ built.
        ``abandoned_access``: reads cut by a 9 ns and a 0.4 ns sample reset
        with ``clk_smp`` stopped 0 to 6 and 0 to 15 edges after the domain
        leaves reset. Both pass on B1's RTL and netlists (run record 25) and
-       on C0's RTL
+       on C0's RTL and netlists (run record 26)
    * - T3
      - Software cannot tell B1 from B0, since ``ID`` is unchanged.
      - minor
@@ -232,8 +232,9 @@ built.
        one or both flops, an arm at the release edge or eight edges later,
        and ``clk_smp`` restarted from 2.2 ns before to 5.8 ns after the
        arm's accepting edge. It fails on B1's RTL and passes, with the
-       other eleven runs, on C0's RTL. ``tests/reset_crossing.py`` on C0's
-       synthesized netlist
+       other eleven runs, on C0's RTL and both netlists, and
+       ``tests/reset_crossing.py`` passes on C0's synthesized and recovered
+       netlists (run record 26)
    * - Q1
      - Lockup latches only where the receiving flop is earlier: on chain 5's
        hop from ``u_ch0`` into ``u_ch1`` at FF in ``shift``, the receiving

@@ -510,7 +510,12 @@ Clocks
    clock pins of every block must see the tester clock together: delay the
    shorter root, which costs nothing in ``func``. Balance these on routed or
    global-route parasitics. On placement estimates the long ring wires to
-   the DAC blocks came out 15 to 38 ps early after extraction.
+   the DAC blocks came out 15 to 38 ps early after extraction. A chip
+   register trimmed to the blocks' registers also moves the hold of its
+   own inputs, which sign-off times from the register nearest the mean
+   arrival at each corner alone: with C0's models the top's frame-sync flop
+   missed hold at FF by 4.2 ps until the cells on its input path went to
+   RVT and its own clock buffers to SLVT (run record 26).
 
 Scan
    Chain ``k`` of the chip runs through the four blocks in turn. Put a

@@ -368,8 +368,8 @@ unloaded at once through ``scan_in[31:0]`` and ``scan_out[31:0]`` on the
 south edge. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The
 8,817 scan flops of release 1.0's netlist, which B0 and B1 keep, make 17
 chains of 276 flops and 15 of 275 (:doc:`integration`, Scan). C0's netlist
-is stitched anew, and its chains are given with its hand-off
-(:doc:`integration`, Revision C0). Scan flops are ``SDFHx1``, whose output
+is stitched anew, and its 8,817 scan flops make chains of the same lengths,
+with 94 ``clk_fab`` flops in the first. Scan flops are ``SDFHx1``, whose output
 is inverted, so a chain of odd length returns its input inverted. The chains are stitched by placement, and the stitch writes
 the order of every chain, which the tester needs. The ``clk_fab`` flops (92
 in release 1.0) open one chain and are followed by a lockup latch
@@ -737,8 +737,9 @@ core of the L. The grid divides the core into columns and rows of about 18 um
 (17.75 by 17.39 um for release 1.0's outline), with one cluster at the centre
 of each cell of the grid. A grid point in the notch or within 2 um of an
 SRAM is left out, which leaves 61 clusters. Every register lies within 30 um
-(Manhattan) of a cluster, and the floorplan check holds the grid, the mix and
-that distance on every database of B0, B1 and C0.
+(Manhattan) of a cluster, 26.2 um at most in the placed databases of B0 and
+C0, and the floorplan check holds the grid, the mix and that distance on
+every placed database of B0, B1 and C0.
 
 .. list-table::
    :header-rows: 1
