@@ -172,3 +172,164 @@ unchanged:
    PASS  equiv        6 of 6 items passed (8824 of 8824 registers, 291 outputs)
    PASS  crossings    10 of 10 items passed
    PASS  frozen       4 of 4 items passed (ports, pins, pin order, outline against B0)
+
+The same release run was made again from commit c3798cf on a new machine,
+after B0 and C0 were built again from the committed files in an empty
+folder on 8 threads. C0's abstract and timing models came out equal to the
+committed ``views/seg_channel_c0`` byte for byte, and both configurations
+gave SIGNOFF PASS with the recorded figures and 16 of 16 own steps.
+
+Four-channel top
+----------------
+
+``seg_quad`` was built by ``make final VARIANT=quad`` from C0's views, on
+8 threads, with the flow of run 24. The routed clock ECO swapped 32 delay
+buffers (31 with B1's views), and detailed routing ended with no
+violation.
+
+With C0's models, sign-off's hold at FF on ``frame_sync`` into its flop was
+-4.2 ps. Sign-off takes that input's minimum delay from the ``clk_smp``
+register nearest the mean arrival, with one corner loaded, and at FF that
+register is clocked well before the frame-sync flop, which the tree trims
+to the blocks' registers. The new stage ``5_3_hold``
+(``flow/quad/hold_eco.tcl``) loads FF alone, swaps the cells on the input's
+own path to RVT and then the buffers that clock the flop alone to SLVT,
+until the path has 5 ps:
+
+.. code-block:: text
+
+   frame_sync hold at ff: -4.2 ps, 4 cells on its own path
+   wire954 to BUFx6f_ASAP7_75t_R: -1.0 ps
+   wire953 to BUFx6f_ASAP7_75t_R: 2.1 ps
+   clkdelay_431375 to BUFx2_ASAP7_75t_SL: 3.0 ps
+   clkdelay_421374 to BUFx2_ASAP7_75t_SL: 4.0 ps
+   clkdelay_411373 to BUFx2_ASAP7_75t_SL: 5.0 ps
+
+The release run ``make signoff VARIANT=quad SIGNOFF_FLAGS="--release -j
+6"`` from commit c3798cf, with C0's release run of the same commit as its
+block step, gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL seg_quad (not signed off): 30 passed; failed: macros; not applicable: frozen, antenna, faults
+   failed steps: signoff flat_timing drop_sum
+   5 passed, 3 failed
+
+``macros`` fails only on its ``tool:`` row, the stand-ins' overlap with
+their blocks' bounding boxes (run record 23), and the notch check passes.
+Sign-off's figures, against run 24's with B1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 24 (B1)
+     - C0
+   * - Setup at SS, ``func`` and ``shift`` (model)
+     - +449.2 ps
+     - +467.5 ps
+   * - Hold at FF, ``func``
+     - +4.8 ps
+     - +5.0 ps (after ``5_3_hold``)
+   * - Hold at FF, ``shift``
+     - +44.0 ps
+     - +43.4 ps
+   * - Port registers from their mean, clock skew
+     - 55.0 ps, 81.5 ps
+     - 54.9 ps, 81.5 ps
+   * - Top's placed cells
+     - 1,834
+     - 1,839
+   * - Static drop, VDD and VSS
+     - 2.02%, 0.66%
+     - 2.02%, 0.66%
+   * - Mutants caught, all and control
+     - 93%, 90%
+     - 90%, 90%
+
+``flow/quad/drop_sum.py`` adds C0's own drop:
+
+.. code-block:: text
+
+   rail     top %  block %   sum %  limit %  result
+   VDD     2.0189   1.0676  3.0865        3  fail
+   VSS     0.6643   1.5159  2.1802        3  pass
+
+Flat timing with C0's netlists and parasitics, worst slack of each session
+in ps (``runs/quad/flat_paths_MODE_CORNER.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Model setup
+     - Flat setup
+     - Model hold
+     - Flat hold
+   * - ``func`` SS
+     - +467.5
+     - +131.9
+     - +61.7
+     - +36.0
+   * - ``func`` TT
+     - +606.7
+     - +355.0
+     - +39.3
+     - +19.7
+   * - ``func`` FF
+     - +724.1
+     - +519.8
+     - +27.6
+     - +11.5
+   * - ``shift`` SS
+     - +467.5
+     - +9642.0
+     - +107.8
+     - +104.0
+   * - ``shift`` TT
+     - +644.1
+     - +9750.1
+     - +67.3
+     - +54.8
+   * - ``shift`` FF
+     - +714.0
+     - +9808.3
+     - +43.4
+     - +32.8
+
+The model hold in ``func`` at FF is +27.6 ps here and +5.0 ps in sign-off,
+because this session takes the budget reference from one named top
+register and sign-off from the register nearest the mean arrival. No flat
+session misses. The scan hop into ``u_ch3/scan_in[31]`` has +9.7 ps flat
+at SS (run 24's worst hop, -30.4 ps), and the removal check of the fabric
+side's reset synchronizer in ``shift`` at FF +32.8 ps (-19.8 ps with B1's
+views of release 1.4). In ``shift`` at FF, C0's registers arrive 3.9 to
+10.3 ps later flat than in their models, where B1's arrived 1.6 to 7.4 ps
+earlier, but the two paths were not traced further. The step still fails on the
+block budgets in ``func``: ``u_ch0/scan_in`` at every corner (592.2 ps
+against 400 at SS), ``ahb_hrdata`` of ``u_ch2`` and ``u_ch3`` at SS
+(1,846.6 and 1,842.2 ps against 1,800), and ``dac_data`` and
+``dac_marker`` of ``u_ch1`` to ``u_ch3`` at TT and FF (up to 358.7 ps
+against 350 and 508.8 ps against 500).
+
+``tests/quad_scan_shift.sh`` shifted 1,170 bits through each of the 32
+chains (1,100 to 1,106 flops) of the routed netlist with C0's netlists, in
+343 s of simulation, and ``tests/quad_bench_fault.sh`` caught the swapped
+channels.
+
+Five mutants of the top's draw survive its bench, all in the channel's RTL:
+``u_req_sync.q`` never reset (C0's new synchronizer), ``above[12]`` stuck
+at 0 in the victim, ``stop_request`` stuck at 0 in the sequencer, and two
+control terms, ``settle[3] & !ack_seen`` in the slave's ``raise`` and
+``!cmd_write`` in the register bank's ``read_ok``, stuck at 1. They were
+not run against C0's own bench, and the top's bench was not extended.
+
+What failed or went unchecked
+-----------------------------
+
+- ``seg_quad`` is not signed off: the ``tool:`` row of ``macros``, the
+  summed drop of VDD (3.09%) and the block budgets of flat timing, as
+  above and in ``signoff/pending``.
+- Not run: a gate-level simulation with delays of the fabric reset's clear
+  landing on the edge that starts an access, and a four-state simulation
+  of the top.

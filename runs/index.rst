@@ -301,7 +301,7 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 53,272
      - 8,220
    * - :doc:`26_revision_c0`
-     - 44864e3 (RTL), e4ffed4 (build), 9127421 (C0 release), see the record for seg_quad
+     - 44864e3 (RTL), e4ffed4 (build), 9127421 and c3798cf (C0 release), c3798cf (seg_quad release)
      - revision C0, placed and routed anew with the request synchronizer cleared by the fabric reset; C0 release sign-off; seg_quad rebuilt from C0's views with a hold ECO at frame_sync
      - +5.4 (C0)
      - 0

@@ -258,7 +258,10 @@ Detailed routing left one spacing marker on M2 between a scan net and the
 obstruction at the notch's inner edge. The stage `5_3_repair` routes the
 nets of the router's markers again in a session where every other net keeps
 its wires, as B1's ECO did, and ended with none. `runs/c0/placed_spares.png`
-shows the placement with the spare clusters.
+shows the placement with the spare clusters, and `runs/c0/paths.txt` the 10
+worst setup paths at SS in `func` and hold paths at FF in both modes of the
+recovered database. The worst setup paths run into the crosstalk sum and the
+jitter delay line, as in release 1.0.
 
 ## Four-channel integration trial
 
@@ -290,30 +293,30 @@ straps and the scan chains. It does not prove the DAC retiming block, whose
 stand-in is a black box sized to the notch, nor a package or the chip's
 supply up to the bumps.
 
-Figures from run 24 (`runs/24_quad_trial.rst`): the top built by `make final
-VARIANT=quad` from commit 1269576 on 8 threads (flow and routed clock ECO
-unchanged since), B1 from its release run, and `signoff run --record` of
-`signoff/seg_quad.toml` from commit c81c5ae with the lock beside it (drc in
-a run of its own on the same layout). Limits are `signoff/seg_quad.limits.toml`.
-Rebuilt from B1's mended views (run record 25), the top has the same layout
-and its release run gives the same figures.
+Figures from the release run of commit c3798cf (run record 26): the top
+built by `make final VARIANT=quad` on 8 threads from C0's views, C0 from
+its own release run of the same commit, and `signoff run --release` of
+`signoff/seg_quad.toml` with the lock beside it. Limits are
+`signoff/seg_quad.limits.toml`. The flow and the routed clock ECO are those
+of run 24, and a routed hold ECO (`flow/quad/hold_eco.tcl`) was added for
+the frame-sync input, which C0's models left at -4.2 ps at FF.
 
 | Target | Limit | `seg_quad` |
 |---|---|---|
-| Bench runs, coverage, mutants | pass; 90%; 85% and 70% | 7 runs pass on RTL and both netlists; 100%; 93% and 90% |
+| Bench runs, coverage, mutants | pass; 90%; 85% and 70% | 7 runs pass on RTL and both netlists; 100%; 90% and 90% |
 | Samples per cycle, four channels | 128 at least | 128 |
 | Latency from `frame_sync` at the top's port | 13 cycles at most | 11 |
 | First-sample edge across channels | 0 cycles apart | 0 |
-| Top's own cells | 12,000 at most | 1,834 placed (358 logic after synthesis), 11,673 taps and end caps |
+| Top's own cells | 12,000 at most | 1,839 placed (358 logic after synthesis), 11,673 taps and end caps |
 | Die, and area the top adds | | 504.304 by 426.080 um, 214,874 um2; 63,384 um2 over the four blocks' boxes (42%) |
 | Channels between blocks, ring | multiple of 50 um | 50 um, 12 um |
 | Global route, detailed route | no overflow, no violation | 0 overflow (1.2% of the resource used), 0 violations |
-| Setup, `func`, SS | met | +449.2 ps at the blocks' `smp_rst_n`; the lockup latches borrow time and show 0 |
-| Hold, `func` and `shift`, FF | met | +4.8 ps (`frame_sync` into its flop) and +44.0 ps |
-| Setup, `shift`, SS | met | +449.2 ps |
-| Clock checks | sign-off's | pass: port registers within 55.0 ps of their mean, skew 81.5 ps |
-| Static drop, worst rail | 3% | 2.02% (VDD), with each block's power from B1's own run (263.6 mW) |
-| Top's drop plus block's drop | 3% each rail | VDD 3.08% (2.02 + 1.07), VSS 2.18% (0.66 + 1.51) |
+| Setup, `func`, SS | met | +467.5 ps at the blocks' `smp_rst_n`; the lockup latches borrow time and show 0 |
+| Hold, `func` and `shift`, FF | met | +5.0 ps (`frame_sync` into its flop, after the hold ECO) and +43.4 ps |
+| Setup, `shift`, SS | met | +467.5 ps |
+| Clock checks | sign-off's | pass: port registers within 54.9 ps of their mean, skew 81.5 ps |
+| Static drop, worst rail | 3% | 2.02% (VDD), with each block's power from C0's own run (263.6 mW) |
+| Top's drop plus block's drop | 3% each rail | VDD 3.09% (2.02 + 1.07), VSS 2.18% (0.66 + 1.52) |
 | Scan chains | 32, within 5% | 1,100 to 1,106 flops, 0.55% apart, shifted end to end on the routed netlist |
 | LVS, DRC | clean | clean (stock ASAP7 rules aside) |
 | Macros | inside, no overlap, on the grid | overlap of each stand-in with its block's box open as a `tool:` row; notch check passes |
@@ -321,31 +324,33 @@ and its release run gives the same figures.
 
 The top's clock tree balances the blocks' registers (pin arrival plus each
 block's insertion from its model) with the stand-ins' clock pins: at SS
-the four channels' registers lie within 5.9 ps of each other and each
-stand-in within 10.6 ps of its block, at FF within 4.0 and 23.5 ps. In
-`shift` each block's `clk_fab` pin sees the tester clock 0.8 to 8.4 ps after
-its `clk_smp` pin. A routed ECO swaps 31 delay buffers in flavour to get
-there, since trims on estimated parasitics left the stand-ins up to 58 ps
-early after extraction.
+the four channels' registers lie within 6.9 ps of each other and each
+stand-in within 4.7 ps of its block, at FF within 4.5 and 22.9 ps. Each
+block's `clk_fab` pin sees its clock 2.1 to 10.5 ps after its `clk_smp`
+pin at SS. A routed ECO swaps 32 delay buffers in flavour to get there,
+since trims on estimated parasitics left the stand-ins up to 59 ps early
+after extraction (`runs/quad/clock_arrivals.txt`).
 
 Flat timing (`make flat VARIANT=quad`, the four blocks' final netlists and
 parasitics linked under the top) agrees with the model-based timing on the
-top's own paths to 0.5 ps. Where a path enters a block, flat is 30 to 150 ps
-worse at SS on inputs (the model has one setup number for each pin) and 6 to
-12 ps better on the sample bus (the top derates the model's arcs again).
-Two flat misses stand, which no timing model can show: the scan hops in
-`func` at SS (-30.4 ps, data only in `shift`) and, in `shift`, the removal
-check of each block's fabric-side reset synchronizer (-19.9 ps at FF,
-+14.6 ps in B1's own run), since the two clock pins now hang on separate
-top trees of about 320 ps each. Against each block's own budgets, every
-pin passes in `shift`. In `func`, `u_ch0/scan_in` (609 ps against 400 at
-SS), the south blocks' `ahb_hrdata` (1,841 ps needed against 1,800) and, at
-FF, the stand-ins' sample bus (up to 5 ps over) miss. The tables are in
-`runs/quad/flat_paths_MODE_CORNER.txt` and the causes in run record 24.
+top's own paths (0.0 ps apart in every table). Where a path enters a
+block, flat is 24 to 51 ps worse at SS on the frame-sync and host inputs
+of the tables (the model has one setup number for each pin) and 10 to
+15 ps better on the sample bus (the top derates the model's arcs again).
+With C0's views no flat session misses: the scan hops in `func` at SS have
++9.7 ps (-30.4 ps in run 24) and the removal check of each block's
+fabric-side reset synchronizer in `shift` at FF +32.8 ps (-19.9 ps in
+run 24). C0 was placed anew, and what changed these two paths was not
+traced. Against each block's own budgets, every pin passes in `shift`. In
+`func`, `u_ch0/scan_in` (592 ps against 400 at SS, and over at TT and FF
+too), the south blocks' `ahb_hrdata` (1,847 ps needed against 1,800 at SS)
+and the stand-ins' sample bus at TT and FF (up to 9 ps over) miss, so the
+step fails. The tables are in `runs/quad/flat_paths_MODE_CORNER.txt` and
+the causes in run records 24 and 26.
 
 What the trial changed in the block's hand-off, and what a chip team must
 do, is in the integration notes (`doc/integration.rst`, Four-channel
-integration). In short: B1's abstract now opens a corridor on M9 along each
+integration). In short: the abstracts of B1 and C0 open a corridor on M9 along each
 supply strap, so that the chip's M9 straps can lie on the block's pins (a
 top strap over a pin otherwise lies in the obstruction, and sign-off found
 the four blocks cut off from the grid); the chip's technology LEF needs its
@@ -460,14 +465,33 @@ release 1.3 runs, since none of their inputs changed.
 | `seg_channel_b1` | SIGNOFF PASS | 30, `frozen` and `record` among them | 12 of 12 steps (from 8bec641; the run from db47c75 failed `integration_tables` on the tables of run 21) |
 | `seg_quad` | SIGNOFF FAIL with `--release` (the `tool:` row of `macros`) | 30, `levels`, `rebuilt` and `record` among them | 5 of 8 steps: block, flow, notch, scan shift and bench fault pass; `signoff`, flat timing and summed drop fail, with run 24's figures |
 
-The seven configurations of the block are signed off. `seg_quad` is not
-signed off: its one open sign-off item is the `tool:` row of the stand-ins'
-overlap with their blocks' bounding boxes, where the project's notch check
-stands in and passes, and two of its own checks fail (the summed drop of
-VDD and the flat timing), as listed below and in `signoff/pending`. The
-top's layout is that of run 24: with B1's new timing models its stages
-gave the same clock trims and the same 31 swaps of the routed clock ECO,
-and its sign-off gave run 24's figures.
+Release 1.5 adds revision C0 (run record 26), which mends the last fault
+of the request after a fabric reset that B1 could not mend in metal, and
+rebuilds `seg_quad` from C0's views. The release runs were `make signoff`
+with `SIGNOFF_FLAGS="--release -j 6"` and the lock beside the checkout: C0
+from commit 9127421, after `--record` runs of both configurations, and
+again from commit c3798cf, and `seg_quad` from c3798cf. For the runs from
+c3798cf, B0, C0 and the top were built again from the committed files in an
+empty folder on 8 threads. C0's abstract and timing models came out equal
+to the committed `views/seg_channel_c0` byte for byte, and its sign-off
+figures equal to the recorded ones. Release 1.0, the compact derivative and
+B0 keep their release 1.3 runs and B1 its release 1.4 run, since none of
+their inputs changed. Later commits change only documents and run records.
+
+| Configuration | Verdict | Checks passed | Own checks |
+|---|---|---|---|
+| `seg_channel_c0` | SIGNOFF PASS | 30, `frozen` and `record` among them | 16 of 16 steps, in both runs |
+| `seg_channel_c0_recovered` | SIGNOFF PASS | 30, `frozen` and `record` among them | (same run) |
+| `seg_quad` | SIGNOFF FAIL with `--release` (the `tool:` row of `macros`) | 30, `levels`, `rebuilt` and `record` among them | 5 of 8 steps: block, flow, notch, scan shift and bench fault pass; `signoff`, flat timing (block budgets in `func`) and summed drop fail |
+
+The seven configurations of the block that releases 1.0 to 1.4 signed off
+stay signed off, and C0's two are signed off. C0 is the revision to hand
+over. `seg_quad` is not signed off: its one open sign-off item is the
+`tool:` row of the stand-ins' overlap with their blocks' bounding boxes,
+tried again with the sign-off command of this release, where the project's
+notch check stands in and passes, and two of its own checks fail (the
+summed drop of VDD and the flat timing), as listed below and in
+`signoff/pending`.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
 the commit that this section names is the record of the release.
@@ -494,21 +518,30 @@ Open:
   instance's bounding box, so each DAC stand-in in its block's notch counts
   as an overlap in every form of the L (run record 23).
   `flow/quad/check_notch.py` stands in for it and passes on the routed top.
-- The summed static drop of VDD at the top is 3.08% (the top's 2.02% and the
-  block's own 1.07%) against 3%. The top's analysis draws each block's
+- The summed static drop of VDD at the top is 3.09% (the top's 2.02% and
+  C0's own 1.07%) against 3%. The top's analysis draws each block's
   current at one point inside it, through the block's own M9 straps, so the
   sum counts part of the block's drop twice (run record 24).
-- Flat timing of the top finds two misses that the timing models cannot
-  show: the scan hops in `func` at SS (-30.4 ps; they carry data only in
-  `shift`) and, in `shift` at FF, the removal check of each block's
-  fabric-side reset synchronizer (-19.9 ps, +14.6 ps in B1's own run),
-  because the block's two clock pins hang on separate top trees. Four
-  groups of block pins miss the block's own budgets in `func`:
-  `u_ch0/scan_in` (609 ps against 400 at SS), `ahb_hrdata` of `u_ch2` and
-  `u_ch3` (1,841 ps needed against 1,800), and the sample bus of three
-  blocks at FF (up to 5 ps over). None of these was fixed (run record 24).
-- The top's own registers sit 34 ps after the blocks' registers at SS and
-  19 ps before them at FF, since they share their branch with the stand-ins.
+- Flat timing of the top with C0's views has no miss, but four groups of
+  block pins miss the block's own budgets in `func`: `u_ch0/scan_in`
+  (592 ps against 400 at SS), `ahb_hrdata` of `u_ch2` and `u_ch3` (1,847 ps
+  needed against 1,800 at SS), and the sample bus of three blocks at TT
+  and FF (up to 9 ps over). None of these was fixed (run records 24 and
+  26). The flat misses of run 24 (the scan hops in `func` at SS, -30.4 ps,
+  and the removal check between each block's two clock pins in `shift` at
+  FF, -19.9 ps) pass with C0's views, by +9.7 and +32.8 ps, for a reason
+  that was not traced, so they can come back with another layout of the
+  block.
+- The top's own registers sit 13 to 19 ps after the blocks' registers at
+  SS and 25 to 30 ps before them at FF, since they share their branch with
+  the stand-ins. The frame-sync flop's hold at FF (+5.0 ps) rests on the
+  routed hold ECO's five swaps.
+- Five of the mutants drawn for `seg_quad` survive its bench (90% caught,
+  limit 85%), all in the channel's RTL: the request synchronizer never
+  reset, a bit of the victim's placement select, the sequencer's stop
+  request, and two control terms of the slave's `raise` and the register
+  bank's `read_ok`. The top's bench does not tell them from the design, and they
+  were not run against C0's own bench.
 - No four-state simulation of the top was run, and the lockup latches are
   tested only on the netlist, since the channels' RTL leaves `scan_in`
   unread.
@@ -579,7 +612,11 @@ Open:
   LEF and DEF reading of `flow/layout_image.py`, a stage input of release
   1.0, and `flow/spares.py` repeats six lines of `flow/scan_stitch.py`.
   The small netlists of `tests/cases/reset_crossing` share most of their
-  lines by design.
+  lines by design. Release 1.5 adds two (`duplicates --change --base
+  3b25a61`): the apply session of `flow/quad/hold_eco.tcl`, which reads a
+  swap list and applies it, repeats that of `flow/quad/clock_eco.tcl` and
+  of `eco/hold.tcl`. They were kept apart so that the stage inputs of the
+  routed top's clock ECO and of the block's hold ECO stay as they were.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
   during PRBS frames, which no port shows and the specification does not
   forbid (specification, Verification).
