@@ -1,6 +1,6 @@
 source flow/quad/kit.tcl
 read_db $::env(BUILD_DIR)/5_route.odb
-read_quad_corners ss
+read_quad_corners {ss ff}
 kit_settings
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -30,13 +30,12 @@ write_spef $::env(BUILD_DIR)/5_2_clock.spef
 read_spef $::env(BUILD_DIR)/5_2_clock.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set report_corners {ss}
+set report_corners {ss ff}
 source flow/quad/clock_report.tcl
 
-# The clock trims of the tree stage ran on global-route parasitics, and after extraction the
-# stand-ins' pins came out 26 to 58 ps ahead of the blocks' registers at ss, and clk_fab 10 ps
-# behind clk_smp at the blocks' pins. Buffers that drive only one of these are swapped to a
-# slower or faster flavour of the same footprint, which leaves every wire as routed.
+# The stand-ins' pins were trimmed on the probe route, and the blocks' clk_fab pins came out 10 ps
+# behind their clk_smp pins after extraction. Buffers that drive only one of these are swapped to
+# a slower or faster flavour of the same footprint, which leaves every wire as routed.
 proc sinks_of {inst} {
     set found {}
     set output [lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0]
@@ -81,6 +80,11 @@ proc swap_to {inst_name flavour} {
     lappend swaps [list $inst_name $new]
     return 1
 }
+proc undo_swap {inst_name master} {
+    global db block swaps
+    [$block findInst $inst_name] swapMaster [$db findMaster $master]
+    set swaps [lrange $swaps 0 end-1]
+}
 proc mean_of {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [lindex [arrival $pin ss] 1]}] }
@@ -104,18 +108,39 @@ dict for {name sinks} $buffers {
     if {[lsearch $sinks u_ch0/clk_fab] >= 0} { set fab_sinks [lsort -unique [concat $fab_sinks $sinks]] }
 }
 
-# each stand-in slower, from its pin upwards, until it meets the blocks' registers
+# each stand-in's delay cells one flavour slower, from its pin upwards, while that brings its pin
+# nearer its block's registers at ss and at ff together
+proc stand_in_error {index} {
+    global insertion
+    set worst 0.0
+    foreach corner {ss ff} {
+        set registers [expr {[lindex [arrival u_ch$index/clk_smp $corner] 1] + [dict get $insertion $corner clk_smp]}]
+        set worst [expr {max($worst, abs([lindex [arrival u_dac$index/clk_smp $corner] 1] - $registers))}]
+    }
+    return $worst
+}
 foreach index {0 1 2 3} {
     set pin u_dac$index/clk_smp
     set own {}
     dict for {name sinks} $buffers {
-        if {[only_in $sinks [list $pin]]} { lappend own $name }
+        if {[only_in $sinks [list $pin]] && [string match BUFx2_* [[[$block findInst $name] getMaster] getName]]} {
+            lappend own $name
+        }
     }
     foreach name [lreverse $own] {
-        if {[lindex [arrival $pin ss] 1] >= $registers - 5.0} break
-        if {[swap_to $name R]} { puts [format "%s: %s to RVT, %.1f ps" $pin $name [lindex [arrival $pin ss] 1]] }
+        set before [stand_in_error $index]
+        set master [[[$block findInst $name] getMaster] getName]
+        if {![swap_to $name L]} continue
+        if {[stand_in_error $index] >= $before} {
+            undo_swap $name $master
+            break
+        }
+        puts [format "%s: %s to LVT, %.1f ps from its block's registers" $pin $name [stand_in_error $index]]
     }
-    puts [format "%s at ss: %.1f ps, blocks' registers %.1f ps" $pin [lindex [arrival $pin ss] 1] $registers]
+    foreach corner {ss ff} {
+        set own_registers [expr {[lindex [arrival u_ch$index/clk_smp $corner] 1] + [dict get $insertion $corner clk_smp]}]
+        puts [format "%s at %s: %.1f ps, u_ch%d's registers %.1f ps" $pin $corner [lindex [arrival $pin $corner] 1] $index $own_registers]
+    }
 }
 
 # The top's own clk_smp registers share their branch with the stand-ins down to their last

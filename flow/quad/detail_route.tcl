@@ -1,5 +1,6 @@
 source flow/quad/kit.tcl
-read_db $::env(BUILD_DIR)/5_1_grt.odb
+set stage $::env(STAGE)
+read_db $::env(BUILD_DIR)/$::env(ROUTE_FROM).odb
 set_thread_count $::env(THREADS)
 
 # fill of every flavour, so that each gap takes its neighbours' implant
@@ -14,6 +15,6 @@ check_placement -verbose
 global_connect
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $::env(BUILD_DIR)/reports/5_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(BUILD_DIR)/reports/5_route_antennas.txt
-write_db $::env(BUILD_DIR)/5_route.odb
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -verbose 1
+check_antennas -report_file $::env(BUILD_DIR)/reports/${stage}_antennas.txt
+write_db $::env(BUILD_DIR)/$stage.odb

@@ -50,7 +50,11 @@ pdngen
 
 # pdngen stops each M9 strap short of every block and stand-in. Along the corridors of their
 # abstracts each column becomes one strap from the die's south edge to its north edge, lying on
-# the blocks' and stand-ins' M9 pins.
+# the blocks' and stand-ins' M9 pins. The column is 2.0 um wide, the kit's widest M9, on the 1.6 um
+# pin: it stays inside the corridor's 0.4 um margin and 1.2 um from the other rail's strap of the
+# pair, against 1.0 um for wide metal. The width lowers the drop along the blocks' straps, which
+# carry each block's whole current from the bump rows.
+set column_margin 200
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} {
     set columns {}
@@ -69,6 +73,6 @@ foreach net_name {VDD VSS} {
     dict for {key span} $columns {
         lassign $key left right
         lassign $span low high wire
-        odb::dbSBox_create $wire $m9 $left $low $right $high STRIPE
+        odb::dbSBox_create $wire $m9 [expr {$left - $column_margin}] $low [expr {$right + $column_margin}] $high STRIPE
     }
 }

@@ -84,11 +84,17 @@ route: cts
 	@STAGE=5_1_grt STAGE_SETTINGS="SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT MAX_WIRE_LENGTH" $(STAGE) $(BUILD_DIR)/5_1_grt.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_grt.log flow/quad/global_route.tcl" \
 	  $(BUILD_DIR)/4_cts.odb flow/quad/global_route.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(FLOW_SDC) $(TIMING_VIEW_FILES)
-	@STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
-	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/quad/detail_route.tcl" \
+	@STAGE=5_1_probe ROUTE_FROM=5_1_grt STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_1_probe.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_probe.log flow/quad/detail_route.tcl" \
 	  $(BUILD_DIR)/5_1_grt.odb flow/quad/detail_route.tcl flow/quad/kit.tcl flow/kit.tcl
+	@STAGE=5_1_trim STAGE_SETTINGS="ROUTE_ADJUSTMENT" $(STAGE) $(BUILD_DIR)/5_1_trim.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_trim.log flow/quad/trim.tcl && TRIM_HOLD=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_trim_hold.log flow/quad/trim.tcl && TRIM_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_trim_apply.log flow/quad/trim.tcl" \
+	  $(BUILD_DIR)/5_1_probe.odb $(BUILD_DIR)/5_1_grt.odb flow/quad/trim.tcl flow/quad/clock_report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
+	@STAGE=5_route ROUTE_FROM=5_1_trim STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
+	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/quad/detail_route.tcl" \
+	  $(BUILD_DIR)/5_1_trim.odb flow/quad/detail_route.tcl flow/quad/kit.tcl flow/kit.tcl
 
-# clock buffers of the stand-ins and of clk_fab's root swapped in flavour on the routed top,
+# delay cells of the stand-ins and the clk_fab root's buffers swapped in flavour on the routed top,
 # after extraction
 route-eco: route
 	@STAGE=5_2_clock $(STAGE) $(BUILD_DIR)/5_2_clock.odb \
