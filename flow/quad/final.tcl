@@ -1,5 +1,5 @@
 source flow/quad/kit.tcl
-read_db $::env(BUILD_DIR)/5_3_hold.odb
+read_db $::env(BUILD_DIR)/5_4_budget.odb
 read_quad_corners {ss tt ff}
 kit_settings
 

@@ -89,7 +89,7 @@ route: cts
 	  $(BUILD_DIR)/5_1_grt.odb flow/quad/detail_route.tcl flow/quad/kit.tcl flow/kit.tcl
 	@STAGE=5_1_trim STAGE_SETTINGS="ROUTE_ADJUSTMENT" $(STAGE) $(BUILD_DIR)/5_1_trim.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_trim.log flow/quad/trim.tcl && TRIM_HOLD=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_trim_hold.log flow/quad/trim.tcl && TRIM_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_1_trim_apply.log flow/quad/trim.tcl" \
-	  $(BUILD_DIR)/5_1_probe.odb $(BUILD_DIR)/5_1_grt.odb flow/quad/trim.tcl flow/quad/clock_report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
+	  $(BUILD_DIR)/5_1_probe.odb $(BUILD_DIR)/5_1_grt.odb flow/quad/trim.tcl flow/quad/budget.tcl flow/quad/clock_report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
 	@STAGE=5_route ROUTE_FROM=5_1_trim STAGE_SETTINGS="ROUTE_ITERATIONS" $(STAGE) $(BUILD_DIR)/5_route.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_route.log flow/quad/detail_route.tcl" \
 	  $(BUILD_DIR)/5_1_trim.odb flow/quad/detail_route.tcl flow/quad/kit.tcl flow/kit.tcl
@@ -106,10 +106,16 @@ route-eco: route
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/5_3_hold.log flow/quad/hold_eco.tcl && HOLD_SWAPS_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_3_hold_apply.log flow/quad/hold_eco.tcl" \
 	  $(BUILD_DIR)/5_2_clock.odb flow/quad/hold_eco.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
 
+# the cells on the paths of the blocks' host outputs and of the test bus to SLVT, while the model
+# needs more than their budgets less 25 ps at ss or, for u_ch3's test bus outputs, at ff
+	@STAGE=5_4_budget $(STAGE) $(BUILD_DIR)/5_4_budget.odb \
+	  "BUDGET_CORNER=ss $(OPENROAD_RUN) -log $(BUILD_DIR)/5_4_budget.log flow/quad/budget_eco.tcl && BUDGET_CORNER=ff $(OPENROAD_RUN) -log $(BUILD_DIR)/5_4_budget_ff.log flow/quad/budget_eco.tcl && BUDGET_SWAPS_APPLY=1 $(OPENROAD_RUN) -log $(BUILD_DIR)/5_4_budget_apply.log flow/quad/budget_eco.tcl" \
+	  $(BUILD_DIR)/5_3_hold.odb flow/quad/budget_eco.tcl flow/quad/budget.tcl flow/quad/clock_report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
+
 final: route-eco block-views
 	@STAGE=6_final $(STAGE) $(BUILD_DIR)/6_final.odb \
 	  "$(OPENROAD_RUN) -log $(BUILD_DIR)/6_final.log flow/quad/final.tcl" \
-	  $(BUILD_DIR)/5_3_hold.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
+	  $(BUILD_DIR)/5_4_budget.odb flow/quad/final.tcl flow/report.tcl flow/quad/kit.tcl flow/kit.tcl $(SDC_FILE) $(TIMING_VIEW_FILES)
 	@$(STAGE) $(BUILD_DIR)/6_final.gds \
 	  "$(PYTHON_EXE) flow/quad/stream.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds" \
 	  $(BUILD_DIR)/6_final.def flow/quad/stream.py $(BLOCK_GDS) $(BLOCK_VIEWS)/seg_channel.lef $(DAC_VIEWS)/seg_dac_retime.lef

@@ -89,15 +89,7 @@ set report_corners {ss ff}
 source flow/quad/clock_report.tcl
 set changes {}
 
-proc swap_to {inst flavour} {
-    global db changes
-    set name [[$inst getMaster] getName]
-    set new [regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour"]
-    if {$new eq $name || [$db findMaster $new] eq "NULL"} { return 0 }
-    $inst swapMaster [$db findMaster $new]
-    lappend changes [list swap [$inst getName] $new]
-    return 1
-}
+source flow/quad/budget.tcl
 
 # the stand-in's clock pin against its block's registers, which lie the model's insertion delay
 # behind the block's clock pin
@@ -150,60 +142,12 @@ foreach index {0 1 2 3} {
 # Each block's host outputs hold the top to 1,800 ps from the block's mean register arrival. The
 # south blocks' outputs cross the channel to the north ports and needed up to 1,847 ps at ss in flat
 # timing, where the blocks' registers sit 11 to 13 ps after the model's insertion. So every cell on
-# a host output's worst path becomes SLVT while the output needs more than 1,775 ps in the model.
-set budget 1775.0
-proc host_late {pin} {
-    global insertion
-    # the clock arrival first, since it updates the timing and would leave the path invalid
-    regexp {^(u_ch\d)/} $pin -> instance
-    set registers [expr {[lindex [arrival $instance/clk_fab ss] 1] + [dict get $insertion ss clk_fab]}]
-    set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -corner ss -group_path_count 1] 0]
-    if {$path eq ""} { error "no path through $pin" }
-    foreach point [get_property $path points] {
-        if {[get_full_name [get_property $point pin]] eq $pin} {
-            set required [expr {[get_property $point arrival] + [get_property $path slack]}]
-        }
-    }
-    if {![info exists required]} { error "$pin is not on its own worst path" }
-    return [list [expr {$registers + 4000.0 - $required}] $path]
-}
+# a host output's worst path becomes SLVT while the output needs more than 1,775 ps in the model,
+# here on the probe route and again in the routed budget ECO.
 set host_pins [lsort [lmap pin [get_pins {u_ch*/ahb_hrdata[*] u_ch*/ahb_hreadyout u_ch*/ahb_hresp}] {get_full_name $pin}]]
-proc host_report {} {
-    global host_pins
-    set worst {}
-    foreach pin $host_pins {
-        regexp {^(u_ch\d)/} $pin -> instance
-        set late [lindex [host_late $pin] 0]
-        if {![dict exists $worst $instance] || $late > [dict get $worst $instance]} { dict set worst $instance $late }
-    }
-    return [join [lmap {instance late} $worst {format "%s %.1f ps" $instance $late}] ", "]
-}
-puts "host outputs at ss before: [host_report]"
-set swapped 1
-while {$swapped} {
-    set swapped 0
-    foreach pin $host_pins {
-        lassign [host_late $pin] late path
-        if {$late <= $budget} continue
-        # the path's cells are named first, since a swap invalidates the path
-        set cells {}
-        set after 0
-        foreach point [get_property $path points] {
-            set name [get_full_name [get_property $point pin]]
-            if {$name eq $pin} { set after 1 }
-            if {!$after || [get_property [get_property $point pin] direction] ne "output"} continue
-            set cell [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$cell ne "" && ![string match u_ch* [get_full_name $cell]]} { lappend cells [get_full_name $cell] }
-        }
-        foreach name $cells {
-            if {[swap_to [$block findInst $name] SL]} { set swapped 1 }
-        }
-    }
-}
-puts "host outputs at ss after: [host_report]"
-foreach pin $host_pins {
-    if {[lindex [host_late $pin] 0] > $budget} { puts "$pin stays over [format %.0f $budget] ps with its path in SLVT" }
-}
+puts "host outputs at ss before: [worst_late $host_pins clk_fab 4000.0 ss]"
+swap_over $host_pins clk_fab 4000.0 1775.0 ss
+puts "host outputs at ss after: [worst_late $host_pins clk_fab 4000.0 ss]"
 
 set file [open $changes_file w]
 foreach change $changes { puts $file $change }
