@@ -484,11 +484,17 @@ Supply straps
    10.8 um, 1.6 um wide, mirrored with the block), 0.4 um wider than the
    strap on each side and from edge to edge of the L
    (``flow/abstract_supply.py``), and C0's abstract is made the same way.
-   The chip's M9 straps must lie exactly on the block's, from its
-   south edge to its north edge. With the released abstract a strap over a
-   pin lies in the obstruction, and straps that stop at the block's edge
-   leave every block cut off from the chip's grid. Abstracts of releases
-   1.0, 1.1 and B0 keep the full M9 obstruction.
+   The chip's M9 straps must lie on the block's, from its south edge to its
+   north edge. With the released abstract a strap over a pin lies in the
+   obstruction, and straps that stop at the block's edge leave every block
+   cut off from the chip's grid. Abstracts of releases 1.0, 1.1 and B0 keep
+   the full M9 obstruction. A chip strap may be wider than the block's,
+   centred on it, up to the kit's 2.0 um for M9: it then stays in the
+   corridor and 1.2 um from the other rail's strap of the pair, against
+   1.0 um for wide metal. The block's M9 holds nothing but its straps. The
+   trial's straps are 2.0 um wide, which took the top's drop of VDD from
+   2.02% to 1.60% (run record 27), since each block's current runs along
+   its straps from the nearest bump row.
 
 Channels and tracks
    Channels between blocks are multiples of 50 um, so that the bumps of a
@@ -506,16 +512,23 @@ Clocks
    each block's clock pin plus the block's insertion delay from its timing
    model. The DAC block's clock pin must meet the same arrival, because the
    block's output budgets count from it, and a tree builder balances it
-   against the blocks' pins unless told otherwise. In ``shift`` the two
-   clock pins of every block must see the tester clock together: delay the
-   shorter root, which costs nothing in ``func``. Balance these on routed or
-   global-route parasitics. On placement estimates the long ring wires to
-   the DAC blocks came out 15 to 38 ps early after extraction. A chip
-   register trimmed to the blocks' registers also moves the hold of its
-   own inputs, which sign-off times from the register nearest the mean
-   arrival at each corner alone: with C0's models the top's frame-sync flop
-   missed hold at FF by 4.2 ps until the cells on its input path went to
-   RVT and its own clock buffers to SLVT (run record 26).
+   against the blocks' pins unless told otherwise. Trim it at the slow and
+   the fast corner together, with delay cells whose delay falls from SS to
+   FF about as the block's tree does (SLVT here). Trimmed at SS alone with
+   RVT cells, whose extra delay over LVT is three times smaller at FF, the
+   DAC blocks came out 15 to 26 ps ahead of the blocks' registers at FF,
+   and the sample bus missed its 350 ps by up to 9 ps. Choose the trims on
+   extracted parasitics: on global-route estimates the long ring wires to
+   the DAC blocks came out 27 to 55 ps early at SS after extraction, so the
+   trial routes the top once to choose them, and routes it again with them
+   (run record 27). In ``shift`` the two clock pins of every block must see
+   the tester clock together: delay the shorter root, which costs nothing
+   in ``func``. A chip register trimmed to the blocks' registers also moves
+   the hold of its own inputs, which sign-off times from the register
+   nearest the mean arrival at each corner alone: with C0's models the
+   top's frame-sync flop missed hold at FF by 4.2 ps, and its hold moved by
+   3 ps between two routes, so the trial puts two RVT delay cells on its
+   input before the final route (run records 26 and 27).
 
 Scan
    Chain ``k`` of the chip runs through the four blocks in turn. Put a
@@ -528,4 +541,11 @@ Budgets
    test bus and the host ports lie 190 to 240 um from the pins of the
    blocks, whose interfaces face the die's centre, and at SS that wire is a
    large part of the 10% of the period (test bus) and 400 ps (host bus)
-   that separate the chip's budgets from the block's.
+   that separate the chip's budgets from the block's. A chip flow that
+   times the blocks by their models sees 1.9 ns of slack on the host
+   outputs and never works on them, though the block's 1,800 ps budget
+   leaves the response path about 330 ps at SS. The trial holds each block
+   pin to its own budget less 25 ps in the model and puts the top's cells
+   on the failing paths in SLVT, which brought the south blocks' host
+   outputs from 1,847 to 1,787 ps (run record 27). The test bus into the
+   first block still needs 545 ps against 400 with its paths in SLVT.

@@ -310,3 +310,13 @@ Area is the standard-cell area of the netlist over the core of the L.
      - 0
      - 53,842
      - 8,196
+   * - :doc:`27_quad_budgets`
+     - 573c5d2 and b4a212c (flow), b4a212c (seg_quad release)
+     - seg_quad routed again: stand-ins' clock trims and the frame-sync input's hold cells chosen on a probe route, the host outputs and the test bus held to the blocks' budgets by a routed ECO, M9 straps 2.0 um wide; release sign-off
+     - +465.5 (lockup latches borrow, 0)
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 1,862
+     - 250

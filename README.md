@@ -25,7 +25,11 @@ a reset with `clk_smp` stopped, on six more spares, and rebuilds
 `seg_quad` from the mended views. Release 1.5 adds revision C0, placed and
 routed anew on B0's outline and pins, whose fabric reset also empties the
 sample domain's request synchronizer (a mend that B0's spare cells could not
-make), and rebuilds `seg_quad` from C0's views.
+make), and rebuilds `seg_quad` from C0's views. Release 1.6 routes
+`seg_quad` again with the stand-ins' clock trimmed at the slow and fast
+corners together, the top's response and test-bus paths held to the
+block's budgets, and wider M9 straps, which bring its sample bus, its
+host outputs and its summed drop within their limits.
 
 ![Recovered layout](runs/recovered.png)
 
@@ -293,13 +297,15 @@ straps and the scan chains. It does not prove the DAC retiming block, whose
 stand-in is a black box sized to the notch, nor a package or the chip's
 supply up to the bumps.
 
-Figures from the release run of commit c3798cf (run record 26): the top
+Figures from the release run of commit b4a212c (run record 27): the top
 built by `make final VARIANT=quad` on 8 threads from C0's views, C0 from
-its own release run of the same commit, and `signoff run --release` of
+its own release run of commit c3798cf, and `signoff run --release` of
 `signoff/seg_quad.toml` with the lock beside it. Limits are
-`signoff/seg_quad.limits.toml`. The flow and the routed clock ECO are those
-of run 24, and a routed hold ECO (`flow/quad/hold_eco.tcl`) was added for
-the frame-sync input, which C0's models left at -4.2 ps at FF.
+`signoff/seg_quad.limits.toml`. The flow is run 24's with four additions:
+the routed hold ECO of the frame-sync input (`flow/quad/hold_eco.tcl`, run
+record 26), the trims chosen on a probe route (`flow/quad/trim.tcl`), the
+routed budget ECO (`flow/quad/budget_eco.tcl`) and M9 straps 2.0 um wide
+(run record 27).
 
 | Target | Limit | `seg_quad` |
 |---|---|---|
@@ -307,29 +313,32 @@ the frame-sync input, which C0's models left at -4.2 ps at FF.
 | Samples per cycle, four channels | 128 at least | 128 |
 | Latency from `frame_sync` at the top's port | 13 cycles at most | 11 |
 | First-sample edge across channels | 0 cycles apart | 0 |
-| Top's own cells | 12,000 at most | 1,839 placed (358 logic after synthesis), 11,673 taps and end caps |
+| Top's own cells | 12,000 at most | 1,862 placed (358 logic after synthesis), 11,673 taps and end caps |
 | Die, and area the top adds | | 504.304 by 426.080 um, 214,874 um2; 63,384 um2 over the four blocks' boxes (42%) |
 | Channels between blocks, ring | multiple of 50 um | 50 um, 12 um |
-| Global route, detailed route | no overflow, no violation | 0 overflow (1.2% of the resource used), 0 violations |
-| Setup, `func`, SS | met | +467.5 ps at the blocks' `smp_rst_n`; the lockup latches borrow time and show 0 |
-| Hold, `func` and `shift`, FF | met | +5.0 ps (`frame_sync` into its flop, after the hold ECO) and +43.4 ps |
-| Setup, `shift`, SS | met | +467.5 ps |
-| Clock checks | sign-off's | pass: port registers within 54.9 ps of their mean, skew 81.5 ps |
-| Static drop, worst rail | 3% | 2.02% (VDD), with each block's power from C0's own run (263.6 mW) |
-| Top's drop plus block's drop | 3% each rail | VDD 3.09% (2.02 + 1.07), VSS 2.18% (0.66 + 1.52) |
+| Global route, detailed route | no overflow, no violation | 0 overflow (1.2% of the resource used) on the first global route, and no congestion report from the second; 0 violations on the probe route and on the final route |
+| Setup, `func`, SS | met | +465.5 ps at the blocks' `smp_rst_n`; the lockup latches borrow time and show 0 |
+| Hold, `func` and `shift`, FF | met | +17.2 ps (`frame_sync` into its flop) and +36.3 ps |
+| Setup, `shift`, SS | met | +465.5 ps |
+| Clock checks | sign-off's | pass: port registers within 49.9 ps of their mean, skew 81.6 ps |
+| Static drop, worst rail | 3% | 1.60% (VDD), with each block's power from C0's own run (263.6 mW) |
+| Top's drop plus block's drop | 3% each rail | VDD 2.67% (1.60 + 1.07), VSS 2.05% (0.53 + 1.52) |
 | Scan chains | 32, within 5% | 1,100 to 1,106 flops, 0.55% apart, shifted end to end on the routed netlist |
 | LVS, DRC | clean | clean (stock ASAP7 rules aside) |
 | Macros | inside, no overlap, on the grid | overlap of each stand-in with its block's box open as a `tool:` row; notch check passes |
 
 
 The top's clock tree balances the blocks' registers (pin arrival plus each
-block's insertion from its model) with the stand-ins' clock pins: at SS
-the four channels' registers lie within 6.9 ps of each other and each
-stand-in within 4.7 ps of its block, at FF within 4.5 and 22.9 ps. Each
-block's `clk_fab` pin sees its clock 2.1 to 10.5 ps after its `clk_smp`
-pin at SS. A routed ECO swaps 32 delay buffers in flavour to get there,
-since trims on estimated parasitics left the stand-ins up to 59 ps early
-after extraction (`runs/quad/clock_arrivals.txt`).
+block's insertion from its model) with the stand-ins' clock pins. The
+stand-ins' trims are chosen on a probe route of the whole top, after
+extraction, since trims on estimated parasitics left them 27 to 55 ps early
+at SS, and the top is then routed again with them (`flow/quad/trim.tcl`):
+each stand-in's delay cells are SLVT, whose delay falls from SS to FF about
+as the blocks' trees do, and 4 to 6 SLVT cells are added at its pin. After
+the final route each stand-in lies 0.7 to 7.8 ps after its block's
+registers at SS and 3.6 to 6.0 ps at FF, in the model. Each block's
+`clk_fab` pin sees its clock 2.5 to 10.5 ps after its `clk_smp` pin at SS
+(`runs/quad/clock_arrivals.txt`).
 
 Flat timing (`make flat VARIANT=quad`, the four blocks' final netlists and
 parasitics linked under the top) agrees with the model-based timing on the
@@ -337,16 +346,19 @@ top's own paths (0.0 ps apart in every table). Where a path enters a
 block, flat is 24 to 51 ps worse at SS on the frame-sync and host inputs
 of the tables (the model has one setup number for each pin) and 10 to
 15 ps better on the sample bus (the top derates the model's arcs again).
-With C0's views no flat session misses: the scan hops in `func` at SS have
-+9.7 ps (-30.4 ps in run 24) and the removal check of each block's
-fabric-side reset synchronizer in `shift` at FF +32.8 ps (-19.9 ps in
-run 24). C0 was placed anew, and what changed these two paths was not
-traced. Against each block's own budgets, every pin passes in `shift`. In
-`func`, `u_ch0/scan_in` (592 ps against 400 at SS, and over at TT and FF
-too), the south blocks' `ahb_hrdata` (1,847 ps needed against 1,800 at SS)
-and the stand-ins' sample bus at TT and FF (up to 9 ps over) miss, so the
-step fails. The tables are in `runs/quad/flat_paths_MODE_CORNER.txt` and
-the causes in run records 24 and 26.
+No flat session misses: the scan hops in `func` at SS (-30.4 ps in run 24) and the
+removal check of each block's fabric-side reset synchronizer in `shift` at
+FF (-19.9 ps in run 24) pass with C0's views, for a reason that was not
+traced. Against each block's own budgets every pin passes in `shift`, and
+in `func` every pin but `u_ch0/scan_in`, which needs 545 ps against 400 at
+SS (486.8 at TT, 410.2 at FF) with its paths in SLVT, so the step fails.
+The stand-ins' sample bus needs at most 343.2 ps against 350 at SS, 336.9
+at TT and 333.5 at FF, and the south blocks' `ahb_hrdata` 1,787.1 ps
+against 1,800 at SS, after a routed ECO (`flow/quad/budget_eco.tcl`) put
+the top's cells on the paths of the host outputs and of the test bus in
+SLVT wherever the model needed more than the budget less 25 ps. The tables
+are in `runs/quad/flat_paths_MODE_CORNER.txt` and the causes in run records
+24, 26 and 27.
 
 What the trial changed in the block's hand-off, and what a chip team must
 do, is in the integration notes (`doc/integration.rst`, Four-channel
@@ -484,13 +496,25 @@ their inputs changed. Later commits change only documents and run records.
 | `seg_channel_c0_recovered` | SIGNOFF PASS | 30, `frozen` and `record` among them | (same run) |
 | `seg_quad` | SIGNOFF FAIL with `--release` (the `tool:` row of `macros`) | 30, `levels`, `rebuilt` and `record` among them | 5 of 8 steps: block, flow, notch, scan shift and bench fault pass; `signoff`, flat timing (block budgets in `func`) and summed drop fail |
 
+Release 1.6 keeps every configuration of the block as it was and rebuilds
+`seg_quad` (run record 27). The top was built from the committed files on
+8 threads, through the same databases as release 1.5 up to a probe route,
+and its release run was `make signoff VARIANT=quad` with
+`SIGNOFF_FLAGS="--release -j 6"` from commit b4a212c, with C0's release run
+of c3798cf as its block step and the lock beside the checkout. Later
+commits change only documents and run records.
+
+| Configuration | Verdict | Checks passed | Own checks |
+|---|---|---|---|
+| `seg_quad` | SIGNOFF FAIL with `--release` (the `tool:` row of `macros`) | 30, `levels`, `rebuilt` and `record` among them | 6 of 8 steps: block, flow, notch, scan shift, summed drop and bench fault pass; `signoff` and flat timing (`u_ch0/scan_in` alone) fail |
+
 The seven configurations of the block that releases 1.0 to 1.4 signed off
 stay signed off, and C0's two are signed off. C0 is the revision to hand
 over. `seg_quad` is not signed off: its one open sign-off item is the
 `tool:` row of the stand-ins' overlap with their blocks' bounding boxes,
-tried again with the sign-off command of this release, where the project's
-notch check stands in and passes, and two of its own checks fail (the
-summed drop of VDD and the flat timing), as listed below and in
+which the sign-off command reported again in release 1.6's run, where the
+project's notch check stands in and passes, and one of its own checks fails (the
+flat timing, on `u_ch0/scan_in` alone), as listed below and in
 `signoff/pending`.
 
 Tags are kept only in this repository's own clone. Where a tag is missing,
@@ -518,24 +542,23 @@ Open:
   instance's bounding box, so each DAC stand-in in its block's notch counts
   as an overlap in every form of the L (run record 23).
   `flow/quad/check_notch.py` stands in for it and passes on the routed top.
-- The summed static drop of VDD at the top is 3.09% (the top's 2.02% and
-  C0's own 1.07%) against 3%. The top's analysis draws each block's
-  current at one point inside it, through the block's own M9 straps, so the
-  sum counts part of the block's drop twice (run record 24).
-- Flat timing of the top with C0's views has no miss, but four groups of
-  block pins miss the block's own budgets in `func`: `u_ch0/scan_in`
-  (592 ps against 400 at SS), `ahb_hrdata` of `u_ch2` and `u_ch3` (1,847 ps
-  needed against 1,800 at SS), and the sample bus of three blocks at TT
-  and FF (up to 9 ps over). None of these was fixed (run records 24 and
-  26). The flat misses of run 24 (the scan hops in `func` at SS, -30.4 ps,
-  and the removal check between each block's two clock pins in `shift` at
-  FF, -19.9 ps) pass with C0's views, by +9.7 and +32.8 ps, for a reason
-  that was not traced, so they can come back with another layout of the
-  block.
-- The top's own registers sit 13 to 19 ps after the blocks' registers at
-  SS and 25 to 30 ps before them at FF, since they share their branch with
-  the stand-ins. The frame-sync flop's hold at FF (+5.0 ps) rests on the
-  routed hold ECO's five swaps.
+- Flat timing of the top has no miss, but `u_ch0/scan_in` misses the
+  block's own budget in `func` at every corner (545 ps against 400 at SS),
+  with the top's cells on its paths in SLVT (run record 27). The flat
+  misses of run 24 (the scan hops in `func` at SS, -30.4 ps, and the
+  removal check between each block's two clock pins in `shift` at FF,
+  -19.9 ps) pass with C0's views, by +9.7 and +32.9 ps, for a reason that
+  was not traced, so they can come back with another layout of the block.
+- The top's drop of VDD still reaches each block's load point through the
+  block's own M9 straps, so the summed drop (VDD 2.67%, within 3%) counts
+  part of the block's drop twice (run records 24 and 27).
+- The stand-ins' trims are centred on C0's model insertion, which sits 3
+  to 7 ps before the registers' flat mean. A block whose flat mean lies
+  further from its model would need the trims to take flat timing.
+- The top's own registers sit 7 to 14 ps after the blocks' registers at
+  SS and 29 to 33 ps before them at FF, since they share their branch with
+  the stand-ins. The frame-sync flop's hold at FF (+17.2 ps) rests on the
+  two RVT delay cells that the trim stage puts on its input.
 - Five of the mutants drawn for `seg_quad` survive its bench (90% caught,
   limit 85%), all in the channel's RTL: the request synchronizer never
   reset, a bit of the victim's placement select, the sequencer's stop
@@ -617,6 +640,11 @@ Open:
   swap list and applies it, repeats that of `flow/quad/clock_eco.tcl` and
   of `eco/hold.tcl`. They were kept apart so that the stage inputs of the
   routed top's clock ECO and of the block's hold ECO stay as they were.
+  Release 1.6 adds two (`duplicates --change --base f4b88e4`): the
+  extraction and timing set-up of `flow/quad/trim.tcl` repeat those of
+  `flow/quad/clock_eco.tcl`, and its frame-sync hold session repeats the
+  set-up and the hold function of `flow/quad/hold_eco.tcl`, which was left
+  as it is for the same reason.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
   during PRBS frames, which no port shows and the specification does not
   forbid (specification, Verification).
@@ -702,8 +730,9 @@ C0's committed hand-off views (`views/seg_channel_c0/`, held equal to C0's
 build by sign-off's `rebuilt` check) and C0's GDS, which it builds first
 when missing: `make final VARIANT=quad` runs synthesis of the top, the
 floorplan with its grid and bump feed points (`make power-sources`),
-placement, the clock trees with their trims, routing, the routed clock ECO
-and the GDS merge. `make flat VARIANT=quad` writes the flat and model-based
+placement, the clock trees with their trims, a probe route and the trims
+chosen on it (`5_1_trim`), the final route, the routed clock, hold and
+budget ECOs, and the GDS merge. `make flat VARIANT=quad` writes the flat and model-based
 timing tables, `make images VARIANT=quad` the pictures, and
 `make signoff VARIANT=quad` runs C0's sign-off if its report is missing, the
 top's sign-off and its own checks (notch, scan shift through the 32 chains
