@@ -305,7 +305,10 @@ its own release run of commit c3798cf, and `signoff run --release` of
 the routed hold ECO of the frame-sync input (`flow/quad/hold_eco.tcl`, run
 record 26), the trims chosen on a probe route (`flow/quad/trim.tcl`), the
 routed budget ECO (`flow/quad/budget_eco.tcl`) and M9 straps 2.0 um wide
-(run record 27).
+(run record 27). Release 1.5's routed clock ECO, which trimmed the
+stand-ins with RVT swaps at SS alone, is kept as
+`flow/quad/retired/clock_eco.tcl`, outside the build and CI. It runs as
+`flow/quad/clock_eco.tcl` of commit f4b88e4, in release 1.5's flow.
 
 | Target | Limit | `seg_quad` |
 |---|---|---|
@@ -644,7 +647,8 @@ Open:
   extraction and timing set-up of `flow/quad/trim.tcl` repeat those of
   `flow/quad/clock_eco.tcl`, and its frame-sync hold session repeats the
   set-up and the hold function of `flow/quad/hold_eco.tcl`, which was left
-  as it is for the same reason.
+  as it is for the same reason. `flow/quad/retired/clock_eco.tcl` is
+  release 1.5's form of `flow/quad/clock_eco.tcl` and repeats most of it.
 - One mutant survives (survivor 99): the victim reads the pattern SRAM
   during PRBS frames, which no port shows and the specification does not
   forbid (specification, Verification).
