@@ -505,7 +505,8 @@ Release 1.6 keeps every configuration of the block as it was and rebuilds
 and its release run was `make signoff VARIANT=quad` with
 `SIGNOFF_FLAGS="--release -j 6"` from commit b4a212c, with C0's release run
 of c3798cf as its block step and the lock beside the checkout. Later
-commits change only documents and run records.
+commits change only documents, run records and the retired clock ECO
+kept outside the build.
 
 | Configuration | Verdict | Checks passed | Own checks |
 |---|---|---|---|
