@@ -501,8 +501,8 @@ their inputs changed. Later commits change only documents and run records.
 
 Release 1.6 keeps every configuration of the block as it was and rebuilds
 `seg_quad` (run record 27). The top was built from the committed files on
-8 threads, through the same databases as release 1.5 up to a probe route,
-and its release run was `make signoff VARIANT=quad` with
+8 threads, with release 1.5's placement and clock tree (the wider M9
+aside), and its release run was `make signoff VARIANT=quad` with
 `SIGNOFF_FLAGS="--release -j 6"` from commit b4a212c, with C0's release run
 of c3798cf as its block step and the lock beside the checkout. Later
 commits change only documents, run records and the retired clock ECO
