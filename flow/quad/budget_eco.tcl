@@ -44,11 +44,10 @@ set report_corners [list $corner]
 source flow/quad/clock_report.tcl
 source flow/quad/budget.tcl
 
-# The final route moved the host outputs that the probe route had brought within 1,775 ps by up
-# to 14 ps, u_ch0's test bus inputs by 1.6 ps at ss, and u_ch3's test bus outputs by 4 ps at ff,
-# so the swaps are made on the routed top, at ss and at ff each alone, as sign-off takes the
-# ports' reference register at each corner alone. The test bus inputs need more than their
-# 400 ps at every corner, and their paths become SLVT whole.
+# The final route moves these paths by several ps from the probe route's, so the swaps are made
+# again on the routed top, at ss and at ff each alone, as sign-off takes the ports' reference
+# register at each corner alone. The test bus inputs need more than their 400 ps at every corner,
+# and their paths become SLVT whole.
 if {$corner eq "ss"} {
     set host_pins [lsort [lmap pin [get_pins {u_ch*/ahb_hrdata[*] u_ch*/ahb_hreadyout u_ch*/ahb_hresp}] {get_full_name $pin}]]
     set test_pins [lsort [lmap pin [get_pins {u_ch0/scan_in[*]}] {

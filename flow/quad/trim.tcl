@@ -42,10 +42,10 @@ if {[info exists ::env(TRIM_APPLY)]} {
     exit
 }
 
-# The frame-sync input's hold at ff moved by 3 ps between two routes of the top, more
-# than the routed hold ECO can make up in swaps. So RVT delay cells go ahead of the flop until the
-# probe route leaves twice the ECO's 5 ps margin. As in that ECO, ff is loaded alone, since
-# sign-off takes the input's reference register at each corner alone.
+# The frame-sync input's hold at ff varies by a few ps from one route to the next, more than the
+# routed hold ECO can make up in swaps, so RVT delay cells go ahead of the flop until the probe
+# route leaves twice the ECO's 5 ps margin. As in that ECO, ff is loaded alone, since sign-off
+# takes the input's reference register at each corner alone.
 if {[info exists ::env(TRIM_HOLD)]} {
     read_db $::env(BUILD_DIR)/5_1_probe.odb
     read_quad_corners ff
@@ -103,11 +103,10 @@ proc stand_in_report {index} {
         [stand_in_error $index ss] [stand_in_error $index ff]]
 }
 
-# The blocks' sample bus holds the stand-ins to 350 ps, and after the extraction the stand-ins'
-# pins came out 15 to 25 ps ahead of the blocks' registers at ff, the RVT delay that the routed
-# clock ECO adds at ss being three times smaller at ff. So each stand-in's delay cells become SLVT,
-# whose delay falls least from ss to ff, and SLVT delay cells are added at its pin until the mean
-# of its ss and ff errors lies within half a cell of zero.
+# The sample bus holds each stand-in's clock to its block's registers at every corner. An RVT
+# delay cell's extra delay over LVT is three times smaller at ff than at ss, so each stand-in's
+# delay cells become SLVT, whose delay falls from ss to ff about as the blocks' trees do, and SLVT
+# cells are added at its pin until the mean of its ss and ff errors lies within half a cell of zero.
 set block_pins {}
 foreach index {0 1 2 3} {
     set pin u_dac$index/clk_smp
@@ -139,11 +138,11 @@ foreach index {0 1 2 3} {
     puts "after $count cells: [stand_in_report $index]"
 }
 
-# Each block's host outputs hold the top to 1,800 ps from the block's mean register arrival. The
-# south blocks' outputs cross the channel to the north ports and needed up to 1,847 ps at ss in flat
-# timing, where the blocks' registers sit 11 to 13 ps after the model's insertion. So every cell on
-# a host output's worst path becomes SLVT while the output needs more than 1,775 ps in the model,
-# here on the probe route and again in the routed budget ECO.
+# Each block's host outputs hold the top to 1,800 ps from the block's mean register arrival, and
+# the south blocks' outputs cross the channel to the north ports. In flat timing the blocks'
+# registers sit 11 to 13 ps after the model's insertion at ss, so every cell on a host output's
+# worst path becomes SLVT while the output needs more than 1,775 ps in the model, here on the
+# probe route and again in the routed budget ECO.
 set host_pins [lsort [lmap pin [get_pins {u_ch*/ahb_hrdata[*] u_ch*/ahb_hreadyout u_ch*/ahb_hresp}] {get_full_name $pin}]]
 puts "host outputs at ss before: [worst_late $host_pins clk_fab 4000.0 ss]"
 swap_over $host_pins clk_fab 4000.0 1775.0 ss

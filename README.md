@@ -505,8 +505,10 @@ Release 1.6 keeps every configuration of the block as it was and rebuilds
 aside), and its release run was `make signoff VARIANT=quad` with
 `SIGNOFF_FLAGS="--release -j 6"` from commit b4a212c, with C0's release run
 of c3798cf as its block step and the lock beside the checkout. Later
-commits change only documents, run records and the retired clock ECO
-kept outside the build.
+commits change only documents, run records, the retired clock ECO kept
+outside the build, and comments of `flow/quad/trim.tcl` and
+`flow/quad/budget_eco.tcl`, whose stages, run again, gave the same
+databases and GDS byte for byte.
 
 | Configuration | Verdict | Checks passed | Own checks |
 |---|---|---|---|
