@@ -491,10 +491,10 @@ Supply straps
    the full M9 obstruction. A chip strap may be wider than the block's,
    centred on it, up to the kit's 2.0 um for M9: it then stays in the
    corridor and 1.2 um from the other rail's strap of the pair, against
-   1.0 um for wide metal. The block's M9 holds nothing but its straps. The
-   trial's straps are 2.0 um wide, which took the top's drop of VDD from
-   2.02% to 1.60% (run record 27), since each block's current runs along
-   its straps from the nearest bump row.
+   1.0 um for wide metal. The block's M9 holds nothing but its straps.
+   Each block's current runs along its straps from the nearest bump row, so
+   their width sets most of the chip's drop. The trial's straps are 2.0 um
+   wide, and its top's drop of VDD is 1.60% (run record 27).
 
 Channels and tracks
    Channels between blocks are multiples of 50 um, so that the bumps of a
@@ -512,23 +512,25 @@ Clocks
    each block's clock pin plus the block's insertion delay from its timing
    model. The DAC block's clock pin must meet the same arrival, because the
    block's output budgets count from it, and a tree builder balances it
-   against the blocks' pins unless told otherwise. Trim it at the slow and
-   the fast corner together, with delay cells whose delay falls from SS to
-   FF about as the block's tree does (SLVT here). Trimmed at SS alone with
-   RVT cells, whose extra delay over LVT is three times smaller at FF, the
-   DAC blocks came out 15 to 26 ps ahead of the blocks' registers at FF,
-   and the sample bus missed its 350 ps by up to 9 ps. Choose the trims on
-   extracted parasitics: on global-route estimates the long ring wires to
-   the DAC blocks came out 27 to 55 ps early at SS after extraction, so the
-   trial routes the top once to choose them, and routes it again with them
-   (run record 27). In ``shift`` the two clock pins of every block must see
+   against the blocks' pins unless told otherwise. The sample bus allows
+   the DAC block's clock about 17 ps before the block's registers and 18 ps
+   after them, at every corner. Trim it at the slow and the fast corner
+   together, with delay cells whose delay falls from SS to FF about as the
+   block's tree does (SLVT here): an RVT delay cell's extra
+   delay over LVT is three times smaller at FF than at SS, so a trim made at
+   SS alone with RVT cells leaves the DAC block early at FF. Choose the
+   trims on extracted parasitics, since global-route estimates make the
+   long ring wires to the DAC blocks slower than they are. The trial routes
+   the top once to choose them and again with them, and its DAC blocks lie
+   1 to 8 ps after their blocks' registers at SS and 4 to 6 ps at FF by
+   the models (run record 27). In ``shift`` the two clock pins of every block must see
    the tester clock together: delay the shorter root, which costs nothing
    in ``func``. A chip register trimmed to the blocks' registers also moves
    the hold of its own inputs, which sign-off times from the register
-   nearest the mean arrival at each corner alone: with C0's models the
-   top's frame-sync flop missed hold at FF by 4.2 ps, and its hold moved by
-   3 ps between two routes, so the trial puts two RVT delay cells on its
-   input before the final route (run records 26 and 27).
+   nearest the mean arrival at each corner alone. With C0's models the
+   top's frame-sync flop needs delay on its input at FF, and its hold varies
+   by a few ps from one route to the next, so the trial puts two RVT delay
+   cells on its input before the final route (run records 26 and 27).
 
 Scan
    Chain ``k`` of the chip runs through the four blocks in turn. Put a
@@ -543,9 +545,9 @@ Budgets
    large part of the 10% of the period (test bus) and 400 ps (host bus)
    that separate the chip's budgets from the block's. A chip flow that
    times the blocks by their models sees 1.9 ns of slack on the host
-   outputs and never works on them, though the block's 1,800 ps budget
-   leaves the response path about 330 ps at SS. The trial holds each block
-   pin to its own budget less 25 ps in the model and puts the top's cells
-   on the failing paths in SLVT, which brought the south blocks' host
-   outputs from 1,847 to 1,787 ps (run record 27). The test bus into the
-   first block still needs 545 ps against 400 with its paths in SLVT.
+   outputs and leaves them alone, though the block's 1,800 ps budget leaves
+   the response path about 330 ps at SS. The trial holds each block pin to
+   its own budget less 25 ps in the model and puts the top's cells on the
+   failing paths in SLVT. The south blocks' host outputs then need
+   1,787 ps, and the test bus into the first block 545 ps against 400
+   (run record 27).
