@@ -213,7 +213,13 @@ sample bus's early side, whose bound is 0, moved from -20 to -44 ps to
      - +32.9
 
 The step fails on ``u_ch0/scan_in`` alone, at every corner. Every pin
-passes in ``shift``.
+passes in ``shift``. The worst scan hop in ``func`` at SS, which the
+sessions' worst slack leaves out since the lockup latches borrow, now has
++0.7 ps flat, into ``u_ch3/scan_in[9]`` (release 1.5: +9.7 ps into
+``u_ch3/scan_in[31]``). The final route gave the latch's output a longer
+wire to the block's pin (9.8 fF against 7.6 fF), and the model shows
+43.8 ps on that hop where release 1.5's route gave 61.7 ps. Nothing was
+done about it.
 
 Summed drop, before and after
 -----------------------------
@@ -296,3 +302,6 @@ What failed or went unchecked
   lies further from its model would need the trim to take flat timing.
 - The flow now routes the top twice (the probe and the final route), about
   ten minutes more on 8 threads.
+- The worst scan hop in ``func`` at SS has +0.7 ps flat, as above. The
+  flow does not time the hops against the blocks' internal paths, and the
+  budget ECO does not cover them.

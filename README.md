@@ -553,8 +553,12 @@ Open:
   with the top's cells on its paths in SLVT (run record 27). The flat
   misses of run 24 (the scan hops in `func` at SS, -30.4 ps, and the
   removal check between each block's two clock pins in `shift` at FF,
-  -19.9 ps) pass with C0's views, by +9.7 and +32.9 ps, for a reason that
-  was not traced, so they can come back with another layout of the block.
+  -19.9 ps) pass with C0's views, for a reason that was not traced, so
+  they can come back with another layout of the block. The worst hop has
+  only +0.7 ps (into `u_ch3/scan_in[9]`), where release 1.5's route left
+  +9.7 ps: the final route made the lockup latch's wire to the block's
+  pin longer, and the model shows 18 ps less on that hop. The removal
+  check has +32.9 ps.
 - The top's drop of VDD still reaches each block's load point through the
   block's own M9 straps, so the summed drop (VDD 2.67%, within 3%) counts
   part of the block's drop twice (run records 24 and 27).
